@@ -4,16 +4,18 @@ set block [ord::get_db_block]
 # The SDC sets the port budgets against the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(DSC_SDC)
+
+source [file join [file dirname [info script]] clock_trunk.tcl]
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own at its clock pin, fed from the first net, going up the tree from the
-# registers that drive its inputs, that leads their mean arrival by DSC_SRAM_CLOCK_LEAD ps plus the buffer
-# at the slow corner. The SRAM then captures early enough that its 50 ps input hold is met mostly by the
-# tree rather than by hold buffers. The buffer keeps the 25 fF clock pin off the tree.
+# Each SRAM is clocked through a buffer fed from the first net, going up the tree from the registers that
+# drive its inputs, that leads their mean arrival by DSC_SRAM_CLOCK_LEAD ps plus the buffer at the slow
+# corner. The SRAM then captures early enough that its 50 ps input hold is met mostly by the tree rather
+# than by hold buffers. The buffer keeps the 25 fF clock pins off the tree.
 set lead $::env(DSC_SRAM_CLOCK_LEAD)
-set buffer_delay 25
-set buffer_cell BUFx12f_ASAP7_75t_L
+set buffer_delay 35
+set buffer_cell BUFx24_ASAP7_75t_L
 
 proc tree_input {pin} {
     foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
@@ -83,33 +85,42 @@ foreach line $sram_report {
     puts "clock_tree_finish.tcl: $line"
 }
 
-# Timing stays valid only until the first edit, so the taps are all chosen before any is made. Each buffer
-# goes beside the pin, just off the macro, and detailed placement legalizes it after repair.
+# Timing stays valid only until the first edit, so the taps are all chosen before any is made. SRAMs that
+# share a tap share one buffer, so that each tap net takes a single extra load. The buffer goes at the
+# centre of its clock pins, off the macros, and detailed placement legalizes it after repair.
 set master [[ord::get_db] findMaster $buffer_cell]
-set index 0
+set tap_groups [dict create]
 foreach tap $taps {
     lassign $tap inst cell net
+    dict lappend tap_groups [$net getName] $inst
+}
+set index 0
+dict for {net_name insts} $tap_groups {
     set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
     set buffered [odb::dbNet_create $block sram_clock_$index]
     $buffered setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [$block findNet $net_name]
     [$buffer findITerm Y] connect $buffered
-    set clock_iterm [$inst findITerm clk]
-    $clock_iterm connect $buffered
-
-    lassign [$clock_iterm getAvgXY] found x y
-    set box [$inst getBBox]
-    set gap [ord::microns_to_dbu 3.0]
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-        set x [expr {[$box xMin] - $gap - [$master getWidth]}]
-    } else {
-        set x [expr {[$box xMax] + $gap}]
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+        set clock_iterm [$inst findITerm clk]
+        $clock_iterm connect $buffered
+        lassign [$clock_iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
     }
+    set x [expr {$sum_x / [llength $insts]}]
+    set y [expr {$sum_y / [llength $insts]}]
+    lassign [off_macros $x $y [$master getWidth] [$master getHeight] [ord::microns_to_dbu 3.0]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr index
 }
 global_connect
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] fill_clock_balance.tcl]
 estimate_parasitics -placement
 
 # REPAIR

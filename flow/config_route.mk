@@ -11,6 +11,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export DSC_SRAM_CLOCK_LEAD = 80
+# Global-route parasitics read up to 100 ps worse than the placement estimate that the repair after the
+# tree sees (route-1, route-2), so that repair works to a setup margin.
+export SETUP_SLACK_MARGIN = 30
 
 # GLOBAL ROUTE
 # Timing is not repaired after global routing. After the hold repair there (1,700 to 2,500 buffers) the
