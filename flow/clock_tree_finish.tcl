@@ -120,7 +120,7 @@ dict for {net_name insts} $tap_groups {
 global_connect
 estimate_parasitics -placement
 
-source [file join [file dirname [info script]] fill_clock_balance.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 estimate_parasitics -placement
 
 # REPAIR

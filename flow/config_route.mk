@@ -21,6 +21,10 @@ export SETUP_SLACK_MARGIN = 30
 # route-1). Hold left by the routed wires is repaired by an ECO on the routed database instead. The clock
 # layer range comes from the floorplan (M4 to M7 for clock nets above the leaves).
 export SKIP_INCREMENTAL_REPAIR = 1
+# Clock nets may use M2 and M3 as the other nets do. Held to M4 and above as the platform sets them, short
+# nets of the tag store and gather trees detoured around the crowded M4 there and read 50 to 70 ps slower
+# than placed (run route-3).
+export MIN_CLK_ROUTING_LAYER = M2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
 
