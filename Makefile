@@ -36,7 +36,7 @@ unit-cells:
 test: model-check function place check-place check-floorplan early
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 
 # SIGN-OFF
 # Rebuilds the layout through GDS, runs the sign-off command on it and then every own check. Run with -k to
@@ -44,7 +44,7 @@ early: place
 signoff: signoff-run own-checks scan-flush reset-check views two-instance
 
 signoff-run: finish
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/dsc
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) --out build/signoff/dsc
 
 own-checks scan-flush views: finish
 

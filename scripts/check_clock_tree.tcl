@@ -163,13 +163,16 @@ foreach clock_name {clk ring_clk} {
     puts [format "FIGURE %s_insertion_ps %.1f" $clock_name $most]
     puts [format "FIGURE %s_skew_ps %.1f" $clock_name [expr {$most - $least}]]
     puts [format "FIGURE %s_skew_late_early_ps %.1f" $clock_name [expr {$most - $earliest}]]
+    # The SRAM clock pins are hung from the tree ahead of their input registers on purpose, so that their
+    # input hold is met by skew. Skew is judged among the registers, and the SRAM lead only reported.
     if {$clock_name eq "clk"} {
         if {$most > $insertion_limit} {
             fail [format "clk insertion delay %.1f ps is over %.0f ps, at %s" $most $insertion_limit $last]
         }
-        if {$most - $least > $skew_limit} {
-            fail [format "clk skew %.1f ps is over %.0f ps, from %s (%.1f ps) to %s (%.1f ps)" \
-                [expr {$most - $least}] $skew_limit $first $least $last $most]
+        lassign [spread $registers $clock_name] register_count register_least register_most register_earliest register_first register_last
+        if {$register_least ne "" && $register_most - $register_least > $skew_limit} {
+            fail [format "clk register skew %.1f ps is over %.0f ps, from %s (%.1f ps) to %s (%.1f ps)" \
+                [expr {$register_most - $register_least}] $skew_limit $register_first $register_least $register_last $register_most]
         }
     }
 }

@@ -2,10 +2,13 @@ include = "signoff/dsc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/dsc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dsc/base/6_final.odb"
-gds = "build/flow/results/asap7/dsc/base/6_final.gds"
+synth = "build/flow/results/asap7/dsc/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/dsc/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dsc/$variant/6_final.gds"
 
 # MACROS
 [[macro]]
