@@ -24,6 +24,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
 # DETAILED ROUTE
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# ECO
+# Setup and hold are repaired on the routed database with OpenRCX parasitics at both corners. Hold keeps
+# 5 ps over the 8 ps uncertainty because flat timing of a block inside its top read 4 to 6 ps worse than the
+# block alone. Setup keeps 5 ps because the repaired nets are timed on global-route estimates until they
+# are extracted again.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
 # FINISH
 # No metal fill: the platform has no fill rules and its deck no density rule. Filler and decap cells close
 # every row after detailed routing.

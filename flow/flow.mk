@@ -38,6 +38,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flo
 PLACE_INPUTS = flow/config.mk flow/port_fences.tcl flow/scan_stitch.tcl flow/place_supplies.tcl scripts/check_place.tcl
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/stage_report.tcl
 GRT_INPUTS = flow/global_route_finish.tcl flow/stage_report.tcl
+ECO_INPUTS = flow/eco.tcl flow/stage_report.tcl
 FINISH_INPUTS = flow/final_report_prepare.tcl flow/final_report_finish.tcl flow/stage_report.tcl
 
 # Each later stage hashes only its own section of config_route.mk.
@@ -70,8 +71,11 @@ $(FLOW_STAMPS)/grt.hash: $(FLOW_STAMPS)/cts.hash flow-hash-force
 $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.hash flow-hash-force
 	$(call stage_hash,$(call route_settings,DETAILED ROUTE); sha256sum $(FLOW_STAMPS)/grt.hash)
 
-$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/route.hash flow-hash-force
-	$(call stage_hash,$(call route_settings,FINISH); sha256sum $(FINISH_INPUTS) $(FLOW_STAMPS)/route.hash)
+$(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-hash-force
+	$(call stage_hash,$(call route_settings,ECO); sha256sum $(ECO_INPUTS) $(FLOW_STAMPS)/route.hash)
+
+$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/eco.hash flow-hash-force
+	$(call stage_hash,$(call route_settings,FINISH); sha256sum $(FINISH_INPUTS) $(FLOW_STAMPS)/eco.hash)
 
 # STAGES
 # The floorplan takes the SDC afresh, in place of the copy that synthesis made.
@@ -100,21 +104,29 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.hash | $(FLOW_RESULTS)/4_cts.odb
 	$(ORFS_ROUTE) do-5_1_grt
 
 # Detailed routing, then filler cells.
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_RESULTS)/5_1_grt.odb
 	rm -f $@
-	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
+
+# Timing repair on the routed database. ORFS runs eco.tcl with its own environment and scripts, and the
+# stage fails unless both results are written.
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/eco.hash | $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(FLOW_RESULTS)/5_route.odb && test -s $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds &: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 	$(ORFS_ROUTE) do-finish do-gds
 
-.PHONY: synth floorplan place cts grt route finish
+.PHONY: synth floorplan place cts grt route eco finish
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB)
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+eco: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 
 # CHECKS

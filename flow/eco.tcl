@@ -1,0 +1,384 @@
+utl::set_metrics_stage "eco__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set summary_file $::env(REPORTS_DIR)/5_4_eco.rpt
+set flow_dir [file dirname [info script]]
+
+# STEP TIMES
+set step_times {}
+proc timed_step {name script} {
+    puts "eco.tcl: step $name"
+    set start [clock milliseconds]
+    uplevel #0 $script
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    lappend ::step_times $name $seconds
+    puts [format "eco.tcl: step %s took %.1f s" $name $seconds]
+}
+
+# WIRES
+# Copies of the routed wires, kept unattached while the nets are changed and put back afterwards.
+proc copy_wires {} {
+    set wires [dict create]
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set copy [odb::dbWire_create $::block 0]
+            $copy append $wire
+            dict set wires [$net getName] $copy
+        }
+    }
+    return $wires
+}
+
+proc restore_wires {wires {changed {}}} {
+    set restored 0
+    dict for {name copy} $wires {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [dict exists $changed $name]} {
+            odb::dbWire_destroy $copy
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $copy attach $net
+        $net setWireOrdered 0
+        $net destroyParasitics
+        incr restored
+    }
+    return $restored
+}
+
+# EXTRACTION AT EVERY CORNER
+# The rules hold one model, so one extraction serves both corners. OpenRCX reorders the wires that it
+# extracts, and the detailed router then finds pins of untouched nets unconnected (thousands of violations
+# on a plain reroute), so the wires are put back from copies once STA has read the SPEF.
+define_process_corner -ext_model_index 0 X
+proc extract_corners {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/$name.spef
+    write_spef $spef
+    file delete $::env(DESIGN_NAME).totCap
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# TIMING SUMMARY
+set timing_rows {}
+proc timing_row {label} {
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        set setup [sta::worst_slack_scene $scene max]
+        set hold [sta::worst_slack_scene $scene min]
+        set tns [sta::total_negative_slack_scene_cmd $scene max]
+        lappend ::timing_rows [format "%-28s %-5s %9.1f %10.1f %9.1f" $label $corner \
+            [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+    }
+    lappend ::timing_rows [format "%-28s %-5s %d setup and %d hold endpoints failing" $label all \
+        [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+# BEFORE
+timed_step "extract before" {
+    set routed_wires [copy_wires]
+    extract_corners 5_3_fillcell
+}
+timed_step "report before" {
+    timing_row "routed, before ECO"
+    set stage 5_3_fillcell
+    source [file join $flow_dir stage_report.tcl]
+}
+
+# SNAPSHOT
+# Cells and net connections as routed, so that the nets whose pins change or move can be found later.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+timed_step "remove fillers" {
+    remove_fillers
+}
+
+set routed_cells [dict create]
+set routed_nets [dict create]
+timed_step "snapshot" {
+    foreach inst [$block getInsts] {
+        dict set routed_cells [$inst getName] [cell_state $inst]
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            dict set routed_nets [$net getName] [net_pins $net]
+        }
+    }
+}
+
+# REPAIR
+# With detailed wires in place the resizer stops on the route of a net that it never touched (RSZ-0074), or
+# crashes when incremental global routing is off, and the global router's usage underflows (GRT-0229) when
+# repair is timed on its own routes. Every wire is therefore taken off and repair runs as after global
+# routing, on placement estimates for the nets that it changes and on the extracted parasitics, read again
+# over the estimates, for all others.
+timed_step "take off wires" {
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $net destroyParasitics
+    }
+}
+
+timed_step "start incremental route" {
+    if {![grt::have_routes]} {
+        error "eco.tcl: the database holds no global routes"
+    }
+    global_route -start_incremental
+}
+
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+}
+
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+timed_step "repair setup" {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
+timed_step "repair hold" {
+    repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+timing_row "after repair, estimated"
+
+# LEGALIZE NEW AND RESIZED CELLS
+# Every cell that repair left alone is locked, so that only new and resized cells move and the rest of the
+# routing stays valid.
+timed_step "detailed placement" {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name]
+            && [lindex [dict get $routed_cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set result [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$result} {
+        error "eco.tcl: detailed placement failed: $message"
+    }
+    check_placement -verbose
+}
+
+# CHANGED NETS
+timed_step "find changed nets" {
+    set new_cells 0
+    set new_buffers 0
+    set resized_cells 0
+    set moved_cells 0
+    set touched_nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $routed_cells $name]} {
+            incr new_cells
+            if {[[$inst getMaster] getType] eq "CORE" && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                incr new_buffers
+            }
+        } else {
+            set before [dict get $routed_cells $name]
+            set after [cell_state $inst]
+            if {$before eq $after} {
+                continue
+            }
+            if {[lindex $before 0] ne [lindex $after 0]} {
+                incr resized_cells
+            } else {
+                incr moved_cells
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched_nets [$net getName] $net
+            }
+        }
+    }
+    set removed_cells [expr {[dict size $routed_cells] + $new_cells - [llength [$block getInsts]]}]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND} || [dict exists $touched_nets $name]} {
+            continue
+        }
+        if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] ne [net_pins $net]} {
+            dict set touched_nets $name $net
+        }
+    }
+    set cell_line "cells: $new_cells new ($new_buffers buffers), $resized_cells resized, $moved_cells moved,\
+        $removed_cells removed"
+    puts "eco.tcl: $cell_line"
+}
+
+# The incremental reroute after about 2,000 hold buffers once ran for an hour in maze routing at global
+# route. Ten congestion iterations bound it here, and the detailed router takes any overflow that is left.
+timed_step "end incremental route" {
+    global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
+        -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# The copies of changed nets are destroyed, so that the router routes them afresh on the new guides.
+timed_step "restore unchanged wires" {
+    set restored [restore_wires $routed_wires $touched_nets]
+    set net_line "nets: [dict size $touched_nets] changed, $restored routed wires kept"
+    puts "eco.tcl: $net_line"
+}
+
+# DETAILED ROUTE
+# Arguments as in the flow's own detailed route.
+set additional_args ""
+append_env_var additional_args dbProcessNode -db_process_node 1
+append_env_var additional_args OR_SEED -or_seed 1
+append_env_var additional_args OR_K -or_k 1
+append_env_var additional_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append additional_args " -verbose 1"
+set arguments [expr {
+    [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
+    [concat $additional_args {-drc_report_iter_step 5}]
+}]
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log] $arguments]
+
+# A pin without an access point (DRT-1231) can stop the router on a net that the ECO never touched. Its
+# wires are then destroyed as well and the route is run again.
+proc route_detailed {} {
+    set route_log $::env(LOG_DIR)/5_4_eco_drt.log
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {tee -file $route_log route_detailed_once} message]} {
+            return
+        }
+        set channel [open $route_log]
+        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {![llength $pins]} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            set iterm [$::block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco.tcl: DRT-1231 on $pin, which has no net"
+            }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco.tcl: DRT-1231 on $pin, wires of [[$iterm getNet] getName] destroyed"
+        }
+    }
+    error "eco.tcl: detailed route still stops with DRT-1231 after three attempts"
+}
+proc route_detailed_once {} {
+    detailed_route {*}$::route_args
+}
+
+file delete $drc_report
+timed_step "detailed route" {
+    route_detailed
+}
+
+# ANTENNAS
+# As in the flow's own detailed route.
+timed_step "antennas" {
+    set diodes_before [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *DIODE*]]
+    if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+        set iteration 1
+        if {[repair_antennas]} {
+            route_detailed
+        }
+        while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+            repair_antennas
+            route_detailed
+            incr iteration
+        }
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *DIODE*]]
+        - $diodes_before}]
+}
+
+if {![design_is_routed]} {
+    error "eco.tcl: design has unrouted nets"
+}
+if {![file exists $drc_report]} {
+    error "eco.tcl: detailed route wrote no $drc_report"
+}
+set channel [open $drc_report]
+set drc_count [llength [regexp -all -inline -line {^\s*violation type:} [read $channel]]]
+close $channel
+
+# FILLERS
+timed_step "fillers" {
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+}
+
+# AFTER
+timed_step "extract after" {
+    set final_wires [copy_wires]
+    extract_corners 5_4_eco
+    restore_wires $final_wires
+}
+timed_step "report after" {
+    timing_row "after ECO"
+    set stage 5_4_eco
+    source [file join $flow_dir stage_report.tcl]
+}
+
+# SUMMARY
+set channel [open $summary_file w]
+puts $channel "ECO on the routed database, OpenRCX parasitics at each corner (ps)\n"
+puts $channel [format "%-28s %-5s %9s %10s %9s" stage corner "setup WNS" "setup TNS" "hold WNS"]
+puts $channel [join $timing_rows \n]
+puts $channel "\nmargins: setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGIN) ps"
+puts $channel $cell_line
+puts $channel $net_line
+puts $channel "antenna diodes added: $diodes"
+puts $channel "detailed route violations: $drc_count"
+puts $channel "\nstep times (s)"
+foreach {name seconds} $step_times {
+    puts $channel [format "%-24s %8.1f" $name $seconds]
+}
+close $channel
+set channel [open $summary_file]
+puts [read $channel]
+close $channel
+
+if {$drc_count > 0} {
+    write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+    error "eco.tcl: $drc_count routing violations remain, see $drc_report"
+}
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
