@@ -82,7 +82,25 @@ proc timing_row {label} {
         [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
+# SLVT SHARE
+proc slvt_share {} {
+    set cells 0
+    set slvt 0
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] getType] ne "CORE" || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+            continue
+        }
+        incr cells
+        if {[string match *_ASAP7_75t_SL $master]} {
+            incr slvt
+        }
+    }
+    return [format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+}
+
 # BEFORE
+set slvt_before [slvt_share]
 timed_step "extract before" {
     set routed_wires [copy_wires]
     extract_corners 5_3_fillcell
@@ -363,6 +381,7 @@ puts $channel [format "%-28s %-5s %9s %10s %9s" stage corner "setup WNS" "setup 
 puts $channel [join $timing_rows \n]
 puts $channel "\nmargins: setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGIN) ps"
 puts $channel $cell_line
+puts $channel "SLVT: before $slvt_before, after [slvt_share]"
 puts $channel $net_line
 puts $channel "antenna diodes added: $diodes"
 puts $channel "detailed route violations: $drc_count"
