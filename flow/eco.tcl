@@ -272,6 +272,8 @@ timed_step "find changed nets" {
 
 # The incremental reroute after about 2,000 hold buffers once ran for an hour in maze routing at global
 # route. Ten congestion iterations bound it here, and the detailed router takes any overflow that is left.
+# Note that the global router takes the stored guides without their usage, so the changed nets are routed
+# on an otherwise empty grid (1.4% usage on dsc) and congestion is seen only by the detailed router.
 timed_step "end incremental route" {
     global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
