@@ -146,8 +146,12 @@ check-flow-cases: $(PLACED_ODB)
 	tclsh scripts/check_flow_cases.tcl $(FLOW_RESULTS) $(FLOW_SDC)
 
 # PICTURE
-.PHONY: flow-picture
+.PHONY: flow-picture routed-picture
 flow-picture: $(FLOW_REPORTS)/placed.png
+routed-picture: $(FLOW_REPORTS)/routed.png
 $(FLOW_REPORTS)/placed.png: $(PLACED_ODB) scripts/layout_boxes.tcl scripts/layout_picture.py
 	PLACED_ODB=$(PLACED_ODB) BOXES=$(FLOW_REPORTS)/placed_boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_REPORTS)/placed_boxes.txt $@
+$(FLOW_REPORTS)/routed.png: $(FLOW_RESULTS)/6_final.odb scripts/layout_boxes.tcl scripts/layout_picture.py
+	PLACED_ODB=$< BOXES=$(FLOW_REPORTS)/routed_boxes.txt openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_REPORTS)/routed_boxes.txt $@
