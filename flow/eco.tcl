@@ -176,6 +176,13 @@ set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
+# The first whole sign-off run of route-4 found 696 pins over the 320 ps slew limit at SS, behind an
+# INVx8 that drives 63 loads, so slew and capacitance are repaired first.
+timed_step "repair design" {
+    repair_design_helper
+}
+timing_row "after design repair, estimated"
+
 timed_step "repair setup" {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }

@@ -115,7 +115,7 @@ reason = "both resets are held inactive during scan shift, and shift timing does
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.u_link.request_n", "u_ring.u_core.acknowledge_n", "u_ring.u_core.core_status"]
+from = ["u_ring.u_link.request_n", "u_ring.u_core.acknowledge_n", "u_ring.u_core.armed", "u_ring.u_core.busy_held"]
 reason = "four-phase command handshake between the ring and core clocks, and the core's busy and ready levels"
 
 [[crossing]]
