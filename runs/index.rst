@@ -6,8 +6,9 @@ Every run is the full-size ``dsc`` at ``RANGE_LANES`` = 4, slow corner (SS,
 ideal clocks up to placement. Figures come from the ORFS report of the stage
 named, or from the flow's own stage report from the clock tree on, with
 propagated clocks and global-route parasitics. Hold at placement is listed
-before any clock tree, so it is not repaired there. No detailed route has
-finished yet, so the DRC count is empty.
+before any clock tree, so it is not repaired there. The routed row gives
+signoff's figures on the final layout (worst over modes and corners), and
+its DRC column the detailed router's own count.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +94,40 @@ finished yet, so the DRC count is empty.
      -
      - :doc:`06-first-route`
 
+   * - route-3
+     - c2decd6
+     - global route
+     - -123.9
+     - -11,000
+     - -77.2
+     - 0
+     -
+     -
+     - :doc:`08-clock-tree`
+   * - route-4
+     - 87b16e6
+     - global route
+     - -156.7
+     - -2,617
+     - -93.4
+     - 0
+     -
+     -
+     - :doc:`08-clock-tree`
+   * - route-4
+     - 87b16e6, finish e2bf173
+     - routed, GDS, whole signoff run
+     - -196.0 (func), -716.2 (shift)
+     -
+     - -103.0
+     - 0
+     - 0
+     - 11,021
+     - :doc:`09-routed`
+
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
 and the RTL freeze in :doc:`05-rtl-freeze`. The first trial of the clock tree and
 global route stages, on the base-4 placement, is in :doc:`07-flow-trial`.
+runs/signoff.csv holds the figures of the last whole sign-off run, as
+``signoff run --record`` writes them.

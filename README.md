@@ -6,28 +6,31 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Placed dsc (run base-5): eight bank macros in four columns, the weight table in the south strip](runs/placed.png)
+![Routed dsc (run route-4): eight bank macros in four columns and the weight table in the south strip; clock cells in orange, massed over the tag store in the north](runs/routed.png)
 
-The design is not signed off. It has been placed, given a clock tree and routed globally at full size. Its first
-detailed route was stopped before it finished, when the constraints changed, so there is no GDS and no complete
-`signoff` run yet. The RTL is frozen at commit 4374e7f (run record "RTL freeze"): from there an RTL change needs a reason from a
-report, a review case or a failing test.
+The design is not signed off. It has been routed to GDS at full size (run route-4), and a whole `signoff` run
+has been made on it: 22 checks pass, and rtl, crossings, drc, slack, clocks and electrical fail (run record
+"Routed design and the first whole sign-off run"). signoff/pending lists each miss. The RTL is frozen at commit
+4374e7f (run record "RTL freeze"): from there an RTL change needs a reason from a report, a review case or a
+failing test.
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +52.8 ps worst setup slack after placement with ideal clocks; -108.2 ps at global route, not repaired | base-5 (6d8c060), route-2 (03502c0) |
-| cells | about 50,000 (ceiling 100,000) | 62,318 after synthesis, 64,945 placed | base-5 |
+| core clock at SS | 1.0 GHz | -196 ps worst setup slack in mode func after routing, before the ECO stage (70 endpoints) | route-4, signoff |
+| hold at every corner | no negative slack | -103 ps at FF after routing, before the ECO stage (924 endpoints) | route-4, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,309 after synthesis, 76,780 after routing with hold and clock buffers | route-4 |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
-| resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload, 4374e7f |
-| outline | 1.4:1 at 54% starting utilization | 203.364 x 145.260 um, 55.7% at the floorplan | base-5 |
-| routing layers | M1 to M7 signals, M8 and M9 power | M2 to M7 globally routed, no overflow | route-2 |
-| SLVT share | at most 28% of cells | 0.0% after placement (1 of 60,104 logic cells) | base-4 (4374e7f) |
-| clock insertion and skew | at most 350 ps and 80 ps | 481 ps and 112 ps after the tree, 573 ps and 194 ps with global-route parasitics (missed) | route-1, route-2 |
-| port register latency, west and east | within 20 ps | 64.9 ps after the tree, 100.2 ps at global route (missed) | route-1, route-2 |
-| static IR drop | at most 2% per rail | not measured | |
-| Liberty models | SS, TT and FF | built from the placed database; two abutted copies agree with flat timing within 1.0 ps there, with ideal clocks | run record "Two-instance model comparison on the placed database" |
+| resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
+| outline | 1.4:1 at 54% starting utilization | 203.364 x 145.260 um, 55.7% at the floorplan, 61% routed | route-4 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation; the deck finds 110 M6 width markers at the supply via stacks | route-4, signoff drc |
+| SLVT share | at most 28% of cells | 0.58% (416 of 71,935 cells) | route-4 |
+| clock insertion and skew | at most 350 ps and 80 ps | 457.8 ps and 141.3 ps among the registers (missed) | route-4 |
+| port register latency, west and east | within 20 ps | 83.5 ps (missed) | route-4 |
+| static IR drop | at most 2% per rail | passes in signoff | route-4, signoff ir |
+| power | | 86.3 mW on the resident workload | route-4, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database; the two-instance comparison fails by up to 290 ps on fill ports and by 10 ns on the ring ports | route-4 |
 
 ## Layout of the repository
 
@@ -43,7 +46,7 @@ report, a review case or a failing test.
 | scripts/ | the project's own flow checks and helpers |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, design review and integration notes |
-| runs/ | run table, run records and the layout picture |
+| runs/ | run table, run records, the layout pictures and signoff.csv, the figures of the last whole sign-off run as `signoff run --record` writes them |
 
 ## Test
 
@@ -60,7 +63,9 @@ Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make finish` | the flow through clock tree, global and detailed routing to `6_final.odb` and `6_final.gds` |
+| `make finish` | the flow through clock tree, global and detailed routing, the ECO stage and finish to `6_final.odb` and `6_final.gds` |
+| `make eco` | the ECO stage alone: slew, setup and hold repair on the routed database, with extracted parasitics, and an incremental route |
+| `make routed-picture` | the layout picture of `6_final.odb` (runs/routed.png) |
 | `make signoff` | rebuilds the layout through GDS, runs `signoff run signoff/dsc.toml` and every own check (use `-k`) |
 | `make own-checks` | Vt mix, clock insertion, skew and port register latency, pin twins and the three-cycle pass-through on the routed database |
 | `make scan-flush` | shift simulation through the nine scan chains of a database |
@@ -83,24 +88,27 @@ Closed:
 - Specification, interface, integration notes and review table (doc/), with the cases of both reviews.
 - Reference model and vectors; protocol models of the fill messages and the lookup pipeline.
 - Full RTL at N = 4, frozen at 4374e7f. The ten bench runs pass, coverage is 99.6% of lines and 99.3% of
-  branches, and mutants pass their bars.
-- Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement (+52.8 ps).
-- Own checks: scan flush through the nine chains (passes on the placed database), four-state reset check (passes),
-  Vt mix, clock tree, pin twins and pass-through latency (written and seen to fail on their bad inputs, waiting
-  for the routed database).
+  branches, and mutants pass their bars; the bench passes on the synthesized and the final netlists.
+- Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, clock tree with our
+  own trunk, SRAM taps and leaf balance, global and detailed routing with no violation, GDS.
+- signoff passes lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, placement, macros,
+  grid, routing, power, ir, lvs, corners, parasitics, constrained, exceptions, sdc and goals on route-4.
+- Own checks on the routed database: scan flush through the nine chains, four-state reset check, Vt mix,
+  pass-through latency, floorplan and pin twins pass.
 
-Open:
-- The first detailed route was stopped before it finished, so there is no GDS yet, and no whole `signoff` run,
-  routed timing, power, IR drop, DRC or LVS figure.
-- The clock tree misses insertion, skew and the west and east port register match (run record "First clock tree and global route"). The
-  plan's trunk to the die centre and tree by region are not built yet.
-- Global routing leaves -108.2 ps of setup and -54.2 ps of hold, for an ECO on the routed database that is not
-  written yet.
-- The two-instance comparison has not run on a routed database. With a trial clock tree the ring rows differed by
-  70 to 77 ps, because the forwarded ring clock crosses the boundary unbuffered (design review R8).
-- In mode `shift`, `scan_en` reaches the ring flops of chain 8 through the 1 ns clk to ring_clk bound, which
-  the clk tree's mean arrival puts out of reach (-145 ps on a trial tree). The flow bounds these paths by the
-  shift period; sign-off will time them against the bound and miss.
+Open (each is a row in signoff/pending):
+- Setup and hold after routing. The ECO stage (`make eco`, between detailed routing and finish) repairs slew,
+  setup and hold on the routed database; its run on route-4 is in the run record of the routed design.
+- Clock tree: insertion, register skew and the fill port registers miss their targets after routing, because
+  clock nets detour through the crowded tag store region and the shared SRAM clock buffer drives a 130 um net.
+  signoff's clocks check finds 73 port registers more than 50 ps from the mean and clock pins over 60 ps slew at TT.
+- DRC: the stacked supply vias from M5 to M8 leave M6 pads 1.57 um tall, over the deck's 640 nm M6 width.
+- rtl: signoff pairs 793 RTL registers with no final-netlist register and finds 820 next states different.
+  The equivalence of the final and synthesized netlists and the bench on both netlists pass.
+- In mode `shift`, `scan_en` reaches the SE pins of the 496 ring flops of chain 8 through the 1 ns clk to
+  ring_clk bound (-716 ps at SS).
+- The two-instance comparison with the routed models fails: fill port setup differs by up to 290 ps between
+  the models and flat timing, and the ring rows by 10 ns, so the ring clock's edge or latency is modelled
+  differently on the two sides.
 - Four mutants survive (a clock gate enable held on, two extra waits in the prefetcher, one busy flag in the
   gather unit); the verification section of the specification gives the reason for each.
-- signoff/pending lists the own checks that have not passed on a routed design.
