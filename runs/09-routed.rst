@@ -128,3 +128,27 @@ propagated clock: the ring rows look like a clock edge taken the other way
 on one side, and the fill rows like the insertion delay counted once in the
 model and once more, or not at all, in the flat run. Neither has been
 traced yet.
+
+ECO stage on the routed database
+--------------------------------
+
+``make eco`` (``flow/eco.tcl``, between detailed routing and finish) was run
+on route-4's routed database, as variant ``eco`` of the same commit. With
+OpenRCX parasitics at both corners it first found the misses that signoff
+reports (setup -195.9 ps, hold -103.0 ps), then repaired design rules,
+setup and hold, timing the changed nets on placement estimates:
+
+.. code-block:: text
+
+   repair design   107 buffers in 122 nets, 7 cells resized
+   repair setup    52 endpoints, 3 buffers, 8 cells resized   worst setup +14.9 ps (5 ps margin)
+   repair hold     1,240 endpoints, one pass                   worst hold   +5.0 ps (5 ps margin)
+   in all          2,552 new buffers, 15 resized cells, 4,541 nets to reroute, 69,673 wires kept
+
+Its detailed route reached 1,521 violations after two passes, then stopped
+on two scan-enable pins without an access point (DRT-1231). The stage
+destroyed those two nets' wires and started the detailed route again from
+its first pass, as written. That second route was stopped unfinished when
+this record was committed, so there is no routed figure of the ECO yet. A restart that keeps
+the first route's passes, or that takes those pins' nets off before the
+first route, would save about 25 minutes.

@@ -98,7 +98,9 @@ Closed:
 
 Open (each is a row in signoff/pending):
 - Setup and hold after routing. The ECO stage (`make eco`, between detailed routing and finish) repairs slew,
-  setup and hold on the routed database; its run on route-4 is in the run record of the routed design.
+  setup and hold on the routed database. On route-4 it reached +14.9 ps setup and +5.0 ps hold before its
+  reroute, with 2,552 buffers; the reroute restarted after two pins without access (DRT-1231) and was stopped
+  unfinished, so the routed ECO has no sign-off figure yet.
 - Clock tree: insertion, register skew and the fill port registers miss their targets after routing, because
   clock nets detour through the crowded tag store region and the shared SRAM clock buffer drives a 130 um net.
   signoff's clocks check finds 73 port registers more than 50 ps from the mean and clock pins over 60 ps slew at TT.
