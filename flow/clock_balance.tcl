@@ -39,7 +39,7 @@ proc delay_groups {groups target prefix} {
             }
             set index $::clock_balance_buffers
             set buffer [odb::dbInst_create $block $::clock_balance_master ${prefix}_$index]
-            set output_net [odb::dbNet_create $block ${prefix}_$index]
+            set output_net [odb::dbNet_create $block ${prefix}_${index}_net]
             $output_net setSigType CLOCK
             [$buffer findITerm A] connect [$block findNet $name]
             [$buffer findITerm Y] connect $output_net

@@ -91,7 +91,7 @@ for {set index 0} {$index < $count} {incr index} {
     set y [expr {int($start_y + $fraction * ($end_y - $start_y))}]
     lassign [off_macros $x $y [$master getWidth] [$master getHeight] $halo] x y
     set buffer [odb::dbInst_create $block $master clock_trunk_$index]
-    set output_net [odb::dbNet_create $block clock_trunk_$index]
+    set output_net [odb::dbNet_create $block clock_trunk_${index}_net]
     $output_net setSigType CLOCK
     $root_input disconnect
     [$buffer findITerm A] connect $drive_net

@@ -6,6 +6,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set summary_file $::env(REPORTS_DIR)/5_4_eco.rpt
 set flow_dir [file dirname [info script]]
+source [file join $flow_dir net_names.tcl]
+name_nets_apart eco.tcl
 
 # STEP TIMES
 set step_times {}

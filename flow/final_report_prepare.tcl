@@ -15,18 +15,5 @@ proc read_spef {args} {
 }
 
 # NET NAMES
-# The clock trunk and balance steps give a buffer and its output net one name, which a Verilog netlist
-# can't hold, so such nets take a suffix here.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        set name [$net getName]_net
-        if {[$block findNet $name] ne "NULL"} {
-            error "final_report_prepare.tcl: net $name exists already"
-        }
-        $net rename $name
-        incr renamed
-    }
-}
-puts "final_report_prepare.tcl: $renamed nets renamed apart from their instances"
+source [file join [file dirname [info script]] net_names.tcl]
+name_nets_apart final_report_prepare.tcl

@@ -6,14 +6,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6, and an M8 and M9 mesh whose M9 straps are the block's supply pins.
-# M7 carries no power, so the mesh reaches the M5 straps through stacked vias where the two cross. The M8
-# straps lie in the gaps between M6 pairs, where a stack meets no M6 strap of the other net.
+# Rails on M1 and M2, straps on M5 and M6, and an M7, M8 and M9 mesh whose M9 straps are the block's supply
+# pins. The M7 straps lie under the M9 straps and take the M6 straps of their net where they cross. Stacked
+# vias from M5 straight to M8 left M6 pads 1.57 um tall, over the 640 nm M6 width limit (110 M6.W.2 markers in
+# the first whole sign-off run), so each layer now meets the next in a strap of its own.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.928
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.5
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 
@@ -22,7 +24,8 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # The default via arrays break the cut spacing above M6, so the cut pitch is given.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
