@@ -54,7 +54,7 @@ copy. ``rst_n`` and ``ring_rst_n`` sit beside it on the south edge. Both are
 asynchronous and are synchronized inside the block, and each copy may be
 reset alone without stopping the fill bus for the others.
 
-The supply pins are the M9 straps of the block's M8 and M9 mesh. Signals use
+The supply pins are the M9 straps of the block's M7 to M9 mesh. Signals use
 M1 to M7. The block's static IR-drop limit of 2% per rail is measured from
 its supply pins, so the drop of the SoC grid above it adds to this and
 must be budgeted at the SoC level.

@@ -750,8 +750,8 @@ all copies present the same boundary timing.
 Power grid
 ==========
 
-Signals route on M1 to M7, and power uses M8 and M9 above them. The grid
-(``flow/pdn.tcl``) has:
+Signals route on M1 to M7, and power uses M8 and M9 above them, with M5 to M7
+straps shared with the signals. The grid (``flow/pdn.tcl``) has:
 
 .. list-table::
    :header-rows: 1
@@ -773,6 +773,10 @@ Signals route on M1 to M7, and power uses M8 and M9 above them. The grid
      - 0.288 um
      - 5.4 um
      - straps over the logic
+   * - M7
+     - 0.544 um
+     - 21.6 um
+     - straps under the M9 straps, joining M6 to M8
    * - M8
      - 1.6 um
      - 21.6 um
@@ -782,12 +786,13 @@ Signals route on M1 to M7, and power uses M8 and M9 above them. The grid
      - 21.6 um
      - mesh, and the block's supply pins
 
-M7 carries no power, so the mesh reaches the M5 straps through stacked vias
-where they cross. The M8 straps lie in the gaps between M6 pairs, so that a
-stack never lands on an M6 strap of the other net. The via arrays above M6
-are given an explicit cut pitch, because the default arrays break the cut
-spacing there. The macros block only M1 to M4, so the M5 straps run on over
-them and take their M4 supply rails where they cross.
+Each layer meets the next at a strap of its own. A first grid without M7
+straps reached the M5 straps through stacked vias from M8, which left M6 pads
+1.57 um tall, over the 640 nm M6 width limit of the deck (110 markers in the
+first whole sign-off run). The via arrays above M6 are given an explicit cut
+pitch, because the default arrays break the cut spacing there. The macros
+block only M1 to M4, so the M5 straps run on over them and take their M4
+supply rails where they cross.
 
 Static IR drop must stay within 2% of the supply on each rail, which is
 12.6 mV at 0.63 V. The analysis takes 4 mW for each bank and 2 mW for the

@@ -55,7 +55,7 @@ proc delay_groups {groups target prefix} {
             }
             $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
             $buffer setPlacementStatus PLACED
-            lappend next ${prefix}_$index $pins
+            lappend next ${prefix}_${index}_net $pins
             lappend buffered $pins $mean
             incr ::clock_balance_buffers
         }
