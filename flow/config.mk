@@ -33,7 +33,9 @@ export SYNTH_HIERARCHICAL = 0
 # 1000 ps it traded the Kogge-Stone adders for ripple chains that missed after placement.
 export ABC_CLOCK_PERIOD_IN_PS = 750
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# No FSM recoding, so that every register keeps its RTL encoding and pairs with the RTL in sign-off.
+export SYNTH_ARGS = -noabc -nofsm
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 
 # FLOORPLAN
 # From scripts/die_size.py on the synthesized netlist: 1.4:1, 54% of the core taken by cells (after the

@@ -55,7 +55,7 @@ endef
 flow-hash-force:
 
 $(FLOW_STAMPS)/synth.hash: flow-hash-force
-	$(call stage_hash,grep -E '$(SYNTH_SETTINGS)' flow/config.mk; sha256sum $(FLOW_RTL))
+	$(call stage_hash,grep -E '$(SYNTH_SETTINGS)' flow/config.mk; sha256sum $(FLOW_RTL) flow/synth_canonicalize.tcl)
 
 $(FLOW_STAMPS)/floorplan.hash: $(FLOW_RESULTS)/1_synth.odb flow-hash-force
 	$(call stage_hash,sha256sum $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/synth.hash $(FLOW_RESULTS)/1_2_yosys.v)
