@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-# The layout flow reads this file alone and gets a free scan_en. The files of the modes func and shift set
+# The layout flow reads this file alone and gets free scan enables. The files of the modes func and shift set
 # dsc_mode first.
 if {![info exists dsc_mode]} {
     set dsc_mode flow
@@ -15,11 +15,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # SCAN ENABLE
-# The shift mode times scan_en, because an ICG whose SE is held high passes no edge in the timer, and the
-# flow leaves it free so that shift paths get hold repair.
+# The shift mode times both enables, because an ICG whose SE is held high passes no edge in the timer, and the
+# flow leaves them free so that shift paths get hold repair.
 if {$dsc_mode eq "func"} {
     # Functional mode: scan flops take D and clock gates follow their enables
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en scan_en_ring}]
 }
 
 # BOUNDARY
@@ -65,7 +65,7 @@ set_output_delay -clock ring_clk_out -max 4000 [get_ports ring_out_*]
 set_output_delay -clock ring_clk_out -min 0 [get_ports ring_out_*]
 
 # SCAN
-# Chains 0 to 7 shift on clk and chain 8 on ring_clk.
+# Chains 0 to 7 shift on clk and chain 8 on ring_clk, each with its own enable.
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 450 $core_scan_inputs
@@ -74,8 +74,8 @@ set_output_delay {*}$core_outside -max 450 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 set ring_outside [at_mean_arrival ring_clk]
-set_input_delay {*}$ring_outside -max 450 [get_ports {scan_in[8]}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[8]}]
+set_input_delay {*}$ring_outside -max 450 [get_ports {scan_en_ring scan_in[8]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_en_ring scan_in[8]}]
 set_output_delay {*}$ring_outside -max 450 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[8]}]
 
@@ -101,11 +101,4 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}] ;# asynchronous pins, 
 if {$dsc_mode eq "flow"} {
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold 9 -from [get_ports scan_en]
-}
-
-# Counted from the clk tree's mean arrival, the clk timing of scan_en cannot meet the 1 ns crossing bound at
-# the ring flops, so the flow bounds those paths by the 10 ns shift period and repair leaves them be. The modes
-# keep the 1 ns bound, and shift misses it until chain 8 gets its own enable timing (listed in signoff/pending).
-if {$dsc_mode eq "flow"} {
-    set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks ring_clk] ;# flow only, shift enable of chain 8
 }

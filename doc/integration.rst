@@ -60,6 +60,19 @@ its supply pins, so the drop of the SoC grid above it adds to this and
 must be budgeted at the SoC level.
 
 
+Scan
+====
+
+The 20 scan pins sit on the south edge beside the resets. Chains 0 to 7
+shift on ``clk`` under ``scan_en``, which also opens the clock gates, and
+chain 8 shifts on the ring clock under ``scan_en_ring``. Each enable is
+timed with 450 ps of input delay against the clock of its own chains, so the
+SoC drives ``scan_en`` against each copy's ``clk`` and ``scan_en_ring``
+against its ``ring_clk_in``. Both must be low in functional operation. If the
+SoC drives both from one test enable, its own shift constraints must time that
+enable to both clocks.
+
+
 Ring addressing
 ===============
 

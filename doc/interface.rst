@@ -176,6 +176,12 @@ in timing.
      - ``clk``
      - south
      - input delay 450 ps in ``shift``
+   * - ``scan_en_ring``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - input delay 450 ps in ``shift``
    * - ``scan_in``
      - in
      - 9
@@ -194,16 +200,19 @@ M6) as its ``fill_in_*`` twin, and the ``ring_out_*`` pins likewise match their
 ``ring_in_*`` twins, so the east edge of one copy abuts the west edge of the
 next.
 
-The block has two modes. In ``func``, ``scan_en`` must be held low. In
-``shift``, both clocks run at 100 MHz and the nine scan chains shift, with
-chain 8 on the ring clock and chains 0 to 7 on ``clk``. In the RTL,
-``scan_out`` is tied low, because the chains are stitched after placement.
-While ``scan_en`` is high, every scan flop takes its scan input and every
-clock gate is open. The ASAP7 scan flops have only an inverting output, so a
-bit driven on ``scan_in[i]`` appears on ``scan_out[i]`` after ``L`` active
-edges, where ``L`` is the chain length, and inverted when ``L`` is odd. The
-lengths follow the placement and are read from the stitch report
-(``scan_chains.txt``), which gives the length and polarity of each chain.
+The block has two modes. In ``func``, ``scan_en`` and ``scan_en_ring`` must
+be held low. In ``shift``, both clocks run at 100 MHz and the nine scan chains
+shift, with chain 8 on the ring clock and chains 0 to 7 on ``clk``.
+``scan_en`` enables chains 0 to 7 and the clock gates, and ``scan_en_ring``
+enables chain 8. Each must be driven against the clock of its own chains, with
+the input delay in the table. In the RTL, ``scan_out`` is tied low, because
+the chains are stitched after placement. While both enables are high, every
+scan flop takes its scan input and every clock gate is open. The ASAP7 scan
+flops have only an inverting output, so a bit driven on ``scan_in[i]``
+appears on ``scan_out[i]`` after ``L`` active edges, where ``L`` is the chain
+length, and inverted when ``L`` is odd. The lengths follow the placement and
+are read from the stitch report (``scan_chains.txt``), which gives the length
+and polarity of each chain.
 
 
 Fill bus

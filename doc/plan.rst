@@ -462,11 +462,22 @@ for setup and 8 ps for hold on all clocks. Each crossing goes through a
 two-flop synchronizer (``dsc_sync``) or a four-phase handshake built on it,
 and the crossing paths are bounded at 1.0 ns.
 
-The ``func`` mode holds ``scan_en`` low by case analysis. In ``shift`` both
-clocks run at 100 MHz and ``scan_en`` is a timed input. It must not be held
-high as a constant, because the timer then passes no edge through an ASAP7
-clock gate whose test enable is high, and the registers behind the gate would
-go untimed.
+The ``func`` mode holds ``scan_en`` and ``scan_en_ring`` low by case
+analysis. In ``shift`` both clocks run at 100 MHz and both enables are timed
+inputs. They must not be held high as constants, because the timer then passes
+no edge through an ASAP7 clock gate whose test enable is high, and the
+registers behind the gate would go untimed.
+
+Each scan enable is timed on the clock of the chains that it serves.
+``scan_en`` drives chains 0 to 7 and the clock gates on ``clk``, and
+``scan_en_ring`` drives chain 8 on ``ring_clk``, with 450 ps of input delay
+like ``scan_in[8]``. A single enable would reach the ring flops only as a
+crossing under the 1.0 ns bound, counted from the ``clk`` edge. The port's
+input delay is referred to the mean ``clk`` insertion (about 370 ps, 400 ps
+late with the derate), so 400 ps of latency, 450 ps of input delay and 56 ps
+of setup leave under 100 ps for the port buffer and a tree to 496 scan enable
+pins in the west strip. On its own clock, the ring enable has the 10 ns shift
+period instead.
 
 All flops are swapped for scan flops after the floorplan, and nine chains
 are stitched after global placement by location. Chains 0 to 7 share the
@@ -541,7 +552,7 @@ The full port and register tables are in the interface document. By edge:
      - 450 ps
    * - scan
      - south
-     - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``scan_en``, ``scan_en_ring``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - 450 ps in ``shift``
    * - clock and resets
      - south, west end
@@ -732,7 +743,7 @@ and offset of its west twin, so four copies abut without a channel.
 The north edge carries the 26 ``req_*`` pins and the south edge the 66
 ``vox_*`` pins, both centred, on M5 at a pitch of 1.152 um. ``clk``, ``rst_n``
 and ``ring_rst_n`` sit at the west end of the south edge from x = 3 um, and
-the 19 scan pins follow from x = 8 um.
+the 20 scan pins follow from x = 8 um.
 
 Boundary timing
 ---------------
@@ -1110,11 +1121,12 @@ must then come back whole with every byte known. The files under
 default) and the chain report that the stitch wrote beside it. It writes the
 shift path of each group of chains as a netlist (the flops, their clock, scan
 enable and scan input drivers, and the scan outputs), simulates it in Icarus
-with the kit's cell models and ``scan_en`` high, and shifts a random stream
-through every chain for twice the longest chain. The scan outputs must repeat
-the stream at the delay that the report's order and the flops' clock edges
-give, inverted when the chain is odd, and every flop must hold the bit that
-its position in the report gives, after each of eight shifts and at the end.
+with the kit's cell models and both scan enables high, and shifts a random
+stream through every chain for twice the longest chain. The scan outputs must
+repeat the stream at the delay that the report's order and the flops' clock
+edges give, inverted when the chain is odd, and every flop must hold the bit
+that its position in the report gives, after each of eight shifts and at the
+end.
 The D pins of the flops are left undriven, so a flop that does not select its
 scan input reads X. The scripts under ``tests/cases/scan`` cut, shorten and
 reorder one chain each in a copy of the database, and

@@ -61,7 +61,7 @@ place_row $north [expr {($die_width - [llength $north] * $top_pitch) / 2}] $top_
 
 # The clock enters at the southwest corner, where the SoC spine taps each copy, and the resets beside it.
 place_row [port_names {clk rst_n ring_rst_n}] 3.0 $top_pitch 0
-place_row [port_names {scan_en scan_in* scan_out*}] 8.0 $top_pitch 0
+place_row [port_names {scan_en scan_en_ring scan_in* scan_out*}] 8.0 $top_pitch 0
 
 set south [port_names {vox_valid vox_ready vox_data*}]
 place_row $south [expr {($die_width - [llength $south] * $top_pitch) / 2}] $top_pitch 0

@@ -62,6 +62,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# RING CHAIN ENABLE
+# The swap gave every scan flop scan_en, which is timed on clk. The ring flops move to scan_en_ring, which
+# is timed on ring_clk, because scan_en could reach them only as a crossing under the 1 ns bound.
+set ring_enable [$block findBTerm scan_en_ring]
+if {$ring_enable eq "NULL"} {
+    error "scan_stitch.tcl: no port scan_en_ring"
+}
+set ring_enable_net [$ring_enable getNet]
+if {$ring_enable_net eq "NULL"} {
+    set ring_enable_net [odb::dbNet_create $block scan_en_ring]
+    $ring_enable connect $ring_enable_net
+}
+foreach inst $ring_flops {
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect $ring_enable_net
+}
+
 # ORDER BY LOCATION
 # A snake through bands of 2.16 um (eight rows), upward or downward, alternating direction in x.
 proc centre {inst} {

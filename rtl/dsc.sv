@@ -39,6 +39,7 @@ module dsc
 
   // SCAN
   input  logic scan_en,
+  input  logic scan_en_ring,               // chain 8, timed on ring_clk
   input  logic [8:0] scan_in,
   output logic [8:0] scan_out
 );

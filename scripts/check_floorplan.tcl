@@ -315,9 +315,9 @@ puts "FIGURE pin_twins $twins"
 puts "FIGURE pin_twins_unmatched $unmatched"
 
 # SCAN CHAINS
-# Traced from scan_in to scan_out through SI and QN: nine chains, 0 to 7 on clk and 8 on ring_clk, holding
-# every scan flop once, and none ending on the first stage of a synchronizer.
-proc clock_port {iterm} {
+# Traced from scan_in to scan_out through SI and QN: nine chains, 0 to 7 on clk and scan_en and 8 on ring_clk
+# and scan_en_ring, holding every scan flop once, and none ending on the first stage of a synchronizer.
+proc source_port {iterm} {
     while {1} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
@@ -390,6 +390,7 @@ foreach inst [$block getInsts] {
 set chained 0
 for {set chain 0} {$chain < 9} {incr chain} {
     set expected_clock [expr {$chain == 8 ? "ring_clk_in" : "clk"}]
+    set expected_enable [expr {$chain == 8 ? "scan_en_ring" : "scan_en"}]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out "scan_out\[$chain\]"
     set net [$scan_in getNet]
@@ -407,9 +408,13 @@ for {set chain 0} {$chain < 9} {incr chain} {
             break
         }
         dict set scan_flops [$last getName] 1
-        set clock [clock_port [$last findITerm CLK]]
+        set clock [source_port [$last findITerm CLK]]
         if {$clock ne $expected_clock} {
             fail "chain $chain holds [$last getName], clocked from '$clock', not $expected_clock"
+        }
+        set enable [source_port [$last findITerm SE]]
+        if {$enable ne $expected_enable} {
+            fail "chain $chain holds [$last getName], enabled from '$enable', not $expected_enable"
         }
         incr length
         set net [[$last findITerm QN] getNet]

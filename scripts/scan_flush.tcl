@@ -124,6 +124,7 @@ module scan_flush_tb;
     .vox_ready(1'b0),
     .vox_data(),
     .scan_en(1'b1),
+    .scan_en_ring(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );

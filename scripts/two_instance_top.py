@@ -2,9 +2,9 @@ import re
 import sys
 
 # Two copies of dsc abutted in a row. Each input on the west edge whose twin (_in for _out) is on the east
-# edge is driven by copy 0's twin in copy 1. Clock, resets and scan enable are shared, and every other port
+# edge is driven by copy 0's twin in copy 1. Clock, resets and scan enables are shared, and every other port
 # of each copy becomes a top port with the copy's prefix.
-SHARED = {"clk", "rst_n", "ring_rst_n", "scan_en"}
+SHARED = {"clk", "rst_n", "ring_rst_n", "scan_en", "scan_en_ring"}
 
 
 def ports(netlist, module):

@@ -30,7 +30,7 @@ sdc = ["constraints/dsc_shift.sdc"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, scan_en_ring = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into nine chains after placement"

@@ -22,6 +22,7 @@ module dsc_reset_tb;
   logic         req_ready = 1'b1;
   logic         vox_ready = 1'b1;
   logic         scan_en = 1'b0;
+  logic         scan_en_ring = 1'b0;
   logic [8:0]   scan_in = '0;
 
   // OUTPUTS
@@ -63,6 +64,7 @@ module dsc_reset_tb;
     .vox_ready      (vox_ready),
     .vox_data       (vox_data),
     .scan_en        (scan_en),
+    .scan_en_ring   (scan_en_ring),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );

@@ -31,6 +31,7 @@ module dsc_tb;
   logic         vox_ready;
   logic [63:0]  vox_data;
   logic         scan_en = 1'b0;
+  logic         scan_en_ring = 1'b0;
   logic [8:0]   scan_in = '0;
   logic [8:0]   scan_out;
 
@@ -59,6 +60,7 @@ module dsc_tb;
     .vox_ready      (vox_ready),
     .vox_data       (vox_data),
     .scan_en        (scan_en),
+    .scan_en_ring   (scan_en_ring),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
   );

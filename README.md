@@ -107,8 +107,10 @@ Open (each is a row in signoff/pending):
 - DRC: the stacked supply vias from M5 to M8 leave M6 pads 1.57 um tall, over the deck's 640 nm M6 width.
 - rtl: signoff pairs 793 RTL registers with no final-netlist register and finds 820 next states different.
   The equivalence of the final and synthesized netlists and the bench on both netlists pass.
-- In mode `shift`, `scan_en` reaches the SE pins of the 496 ring flops of chain 8 through the 1 ns clk to
-  ring_clk bound (-716 ps at SS).
+- In mode `shift` on route-4, `scan_en` reaches the SE pins of the 496 ring flops of chain 8 through the 1 ns
+  clk to ring_clk bound (-716 ps at SS). Chain 8 now has its own enable, `scan_en_ring`, timed on ring_clk; a
+  trial on a copy of the routed database is in the run record "Scan enable of chain 8", and the next flow run
+  must confirm it.
 - The two-instance comparison with the routed models fails: fill port setup differs by up to 290 ps between
   the models and flat timing, and the ring rows by 10 ns, so the ring clock's edge or latency is modelled
   differently on the two sides.
