@@ -9,13 +9,14 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# Each SRAM is clocked through a buffer fed from the first net, going up the tree from the registers that
-# drive its inputs, that leads their mean arrival by DSC_SRAM_CLOCK_LEAD ps plus the buffer at the slow
+# Each SRAM is clocked through two buffers fed from the first net, going up the tree from the registers
+# that drive its inputs, that leads their mean arrival by DSC_SRAM_CLOCK_LEAD ps plus the buffers at the slow
 # corner. The SRAM then captures early enough that its 50 ps input hold is met mostly by the tree rather
-# than by hold buffers. The buffer keeps the 25 fF clock pins off the tree.
+# than by hold buffers. The buffers keep the 25 fF clock pins off the tree.
 set lead $::env(DSC_SRAM_CLOCK_LEAD)
-set buffer_delay 35
-set buffer_cell BUFx24_ASAP7_75t_L
+set buffer_delay 60
+set driver_cell BUFx24_ASAP7_75t_L
+set pin_cell BUFx12f_ASAP7_75t_L
 
 proc tree_input {pin} {
     foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
@@ -85,36 +86,49 @@ foreach line $sram_report {
     puts "clock_tree_finish.tcl: $line"
 }
 
-# Timing stays valid only until the first edit, so the taps are all chosen before any is made. SRAMs that
-# share a tap share one buffer, so that each tap net takes a single extra load. The buffer goes at the
-# centre of its clock pins, off the macros, and detailed placement legalizes it after repair.
-set master [[ord::get_db] findMaster $buffer_cell]
+# Timing stays valid only until the first edit, so the taps are all chosen before any is made. Each tap
+# net takes one driver buffer at the centre of its SRAMs' clock pins, and each SRAM gets a buffer of its own
+# beside its clock pin. A single buffer for four banks drove 130 um of wire and 100 fF of pins, and clocked
+# them 80 to 140 ps later than planned (run route-4). Detailed placement legalizes the buffers after repair.
+proc place_off_macros {buffer x y} {
+    set master [$buffer getMaster]
+    lassign [off_macros $x $y [$master getWidth] [$master getHeight] [ord::microns_to_dbu 3.0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
+set driver_master [[ord::get_db] findMaster $driver_cell]
+set pin_master [[ord::get_db] findMaster $pin_cell]
 set tap_groups [dict create]
 foreach tap $taps {
     lassign $tap inst cell net
     dict lappend tap_groups [$net getName] $inst
 }
 set index 0
+set pin_index 0
 dict for {net_name insts} $tap_groups {
-    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
-    set buffered [odb::dbNet_create $block sram_clock_$index]
-    $buffered setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $net_name]
-    [$buffer findITerm Y] connect $buffered
+    set driver [odb::dbInst_create $block $driver_master sram_clock_driver_$index]
+    set driven [odb::dbNet_create $block sram_clock_driver_${index}_net]
+    $driven setSigType CLOCK
+    [$driver findITerm A] connect [$block findNet $net_name]
+    [$driver findITerm Y] connect $driven
     set sum_x 0
     set sum_y 0
     foreach inst $insts {
+        set buffer [odb::dbInst_create $block $pin_master sram_clock_buffer_$pin_index]
+        set buffered [odb::dbNet_create $block sram_clock_$pin_index]
+        $buffered setSigType CLOCK
+        [$buffer findITerm A] connect $driven
+        [$buffer findITerm Y] connect $buffered
         set clock_iterm [$inst findITerm clk]
         $clock_iterm connect $buffered
         lassign [$clock_iterm getAvgXY] found x y
+        place_off_macros $buffer $x $y
+        incr pin_index
         incr sum_x $x
         incr sum_y $y
     }
-    set x [expr {$sum_x / [llength $insts]}]
-    set y [expr {$sum_y / [llength $insts]}]
-    lassign [off_macros $x $y [$master getWidth] [$master getHeight] [ord::microns_to_dbu 3.0]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    place_off_macros $driver [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
     incr index
 }
 global_connect
