@@ -288,10 +288,14 @@ timed_step "end incremental route" {
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
-# The copies of changed nets are destroyed, so that the router routes them afresh on the new guides.
-timed_step "restore unchanged wires" {
-    set restored [restore_wires $routed_wires $touched_nets]
-    set net_line "nets: [dict size $touched_nets] changed, $restored routed wires kept"
+# Routing only the changed nets among the kept wires stopped three times in a row with DRT-1231 on route-4,
+# on pins of untouched flops next to new buffers, about 30 minutes into each attempt. Every net is therefore
+# routed afresh from its guides, which the incremental global route has brought up to date.
+timed_step "drop routed wires" {
+    dict for {name copy} $routed_wires {
+        odb::dbWire_destroy $copy
+    }
+    set net_line "nets: [dict size $touched_nets] changed, every net routed again from its guides"
     puts "eco.tcl: $net_line"
 }
 
@@ -314,33 +318,8 @@ set arguments [expr {
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log] $arguments]
 
-# A pin without an access point (DRT-1231) can stop the router on a net that the ECO never touched. Its
-# wires are then destroyed as well and the route is run again.
 proc route_detailed {} {
-    set route_log $::env(LOG_DIR)/5_4_eco_drt.log
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {tee -file $route_log route_detailed_once} message]} {
-            return
-        }
-        set channel [open $route_log]
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-        close $channel
-        if {![llength $pins]} {
-            error $message
-        }
-        foreach {match pin} $pins {
-            set iterm [$::block findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "eco.tcl: DRT-1231 on $pin, which has no net"
-            }
-            set wire [[$iterm getNet] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            puts "eco.tcl: DRT-1231 on $pin, wires of [[$iterm getNet] getName] destroyed"
-        }
-    }
-    error "eco.tcl: detailed route still stops with DRT-1231 after three attempts"
+    tee -file $::env(LOG_DIR)/5_4_eco_drt.log route_detailed_once
 }
 proc route_detailed_once {} {
     detailed_route {*}$::route_args
