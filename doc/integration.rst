@@ -130,28 +130,28 @@ corner's libraries loaded and the parasitics extracted in that session.
      - state
    * - ``dsc.gds``
      - full layout of ``dsc``, the flow's final GDS
-     - not built
+     - route-4
    * - ``dsc.lef``
      - abstract: outline, pins and obstructions
-     - placed database only
+     - route-4
    * - ``dsc_ss.lib``, ``dsc_tt.lib``, ``dsc_ff.lib``
      - timing models of the ``func`` mode
-     - placed database only
+     - route-4
    * - ``dsc_ss_early.lib`` and so on
      - the same models with early clock-to-output arcs, for hold
-     - placed database only
+     - route-4
    * - ``dsc.pins``
      - edge, order, layer and offset of every signal pin
-     - placed database only
+     - route-4
    * - ``dsc.v``
      - netlist, without taps, fillers and decaps
-     - placed database only
+     - route-4
    * - ``dsc_ss.spef`` and so on
      - parasitics of each corner
-     - placed database only
+     - route-4
    * - ``dsc_func.sdc``, ``dsc_shift.sdc``
      - constraints of both modes, written back by the timer at SS
-     - placed database only
+     - route-4
 
 A top reads a model and its early copy together, for example
 ``read_liberty -max dsc_ss.lib`` and ``read_liberty -min dsc_ss_early.lib``.
@@ -164,7 +164,13 @@ clock port would be counted into every arc. Each west input that has an east
 twin is instead given the transition that its twin shows when it drives that
 input, as in a row of copies. ``ring_clk_out`` has a combinational arc from
 ``ring_clk_in``, so the ring clock passes through a model at the top as it
-does through the copy.
+does through the copy. Its delays are timed again in each corner session, at
+every load that a neighbour can put on the port, because the table that
+``write_timing_model`` writes falls behind the copy's own timing as the load
+grows (5 ps at a neighbour's pin at SS, 24 ps at 92 fF). Each input carries a
+rise and fall capacitance range, from its wire and the smallest and largest
+capacitance of its pins, so that early analysis at the top takes the
+smallest, as flat timing does.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The bank and weight table macros have typical-only Liberty, which
@@ -191,13 +197,18 @@ derate at the top, while flat timing derates every cell inside it, so with
 derates the two would differ by the derate and not by the model. The nets
 between the copies are top nets, which ``read_spef -path`` leaves without
 parasitics, so the flat case gets them from both copies' port nets, joined
-where the pins meet.
+where the pins meet, in the units of the block's SPEF.
 
 The comparison has been run on the placed database, with placement
 parasitics and ideal clocks, and every boundary path agreed within 1.0 ps
 (run record "Two-instance model comparison on the placed database"). With a
 trial clock tree on the same placement the fill bus still agreed within
 1 ps, but the ring rows were about 70 ps apart, because the forwarded ring
-clock crosses the boundary on about 34 fF of wire behind one BUFx2, which a
-model cannot hold. The ring clock must be buffered at both pins. The
-comparison has not been run on the routed database.
+clock crosses the boundary on about 34 fF of wire behind one BUFx2.
+
+On the routed database of route-4, with the forwarded clock timed again and
+the input capacitance ranges in the models, every boundary path agrees within
+1.7 ps at each corner (run record "Two-instance comparison on the routed
+database"). The ring rows still rest on the forwarded clock's single BUFx2
+behind about 2.6 kOhm of wire, and a buffer at each of the two pins would make
+them far less sensitive to the model.

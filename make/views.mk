@@ -10,6 +10,7 @@ VIEWS_CLOCKS ?= $(if $(filter extracted,$(VIEWS_PARASITICS)),propagated,ideal)
 VIEWS_DIR := build/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_RUN = openroad -no_init -no_splash -exit -threads 1
+VIEWS_FORWARD := ring_clk_out=ring_clk_in
 
 # CORNER LIBRARIES
 # The platform's lists, read from ORFS. The two SRAM macros have a typical view alone, which serves at
@@ -55,10 +56,11 @@ $(VIEWS_DIR)/work/dsc_model.sdc: constraints/dsc_func.sdc constraints/dsc.sdc sc
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_sdc.py constraints/dsc_func.sdc $@
 
-$(VIEWS_DIR)/dsc_%.lib $(VIEWS_DIR)/dsc_%_early.lib $(VIEWS_DIR)/dsc_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/work/settings.txt $(VIEWS_DIR)/work/dsc_model.sdc $(VIEWS_DIR)/dsc.pins scripts/views_corner.tcl scripts/views_input_slew.py scripts/views_liberty.py scripts/views_early.py
+$(VIEWS_DIR)/dsc_%.lib $(VIEWS_DIR)/dsc_%_early.lib $(VIEWS_DIR)/dsc_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/work/settings.txt $(VIEWS_DIR)/work/dsc_model.sdc $(VIEWS_DIR)/dsc.pins scripts/views_corner.tcl scripts/views_input_slew.py scripts/views_forward.py scripts/views_liberty.py scripts/views_capacitance.py scripts/views_early.py
 	@test -n "$(strip $(views_libs_$*))" || { echo "views: no libraries for corner $*"; exit 1; }
-	$(call logged,VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(views_libs_$*)" VIEWS_SDC=$(VIEWS_DIR)/work/dsc_model.sdc VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_CLOCKS=$(VIEWS_CLOCKS) VIEWS_PINS=$(VIEWS_DIR)/dsc.pins VIEWS_DIR=$(VIEWS_DIR) PYTHON=$(PYTHON) $(VIEWS_RUN) scripts/views_corner.tcl,corner_$*)
-	$(PYTHON) scripts/views_liberty.py $(VIEWS_DIR)/work/dsc_$*_raw.lib $(VIEWS_DIR)/dsc_$*.lib ring_clk_out=ring_clk_in $(VIEWS_CLOCKS)
+	$(call logged,VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(views_libs_$*)" VIEWS_SDC=$(VIEWS_DIR)/work/dsc_model.sdc VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_CLOCKS=$(VIEWS_CLOCKS) VIEWS_PINS=$(VIEWS_DIR)/dsc.pins VIEWS_FORWARD=$(VIEWS_FORWARD) VIEWS_DIR=$(VIEWS_DIR) PYTHON=$(PYTHON) $(VIEWS_RUN) scripts/views_corner.tcl,corner_$*)
+	$(PYTHON) scripts/views_liberty.py $(VIEWS_DIR)/work/dsc_$*_raw.lib $(VIEWS_DIR)/work/dsc_$*_arcs.lib $(VIEWS_FORWARD) $(VIEWS_CLOCKS) $(VIEWS_DIR)/work/dsc_$*_forward.txt
+	$(PYTHON) scripts/views_capacitance.py $(VIEWS_DIR)/work/dsc_$*_arcs.lib $(VIEWS_DIR)/work/dsc_$*_inputs.txt $(VIEWS_DIR)/dsc_$*.lib
 	$(PYTHON) scripts/views_early.py $(VIEWS_DIR)/dsc_$*.lib $(VIEWS_DIR)/work/dsc_$*_early.txt $(VIEWS_DIR)/dsc_$*_early.lib dsc_$*_early
 
 # The hand-off constraints of both modes, at the slow corner.
@@ -82,7 +84,7 @@ TWO_DIR := build/two_instance
 TWO_RUN = sta -no_init -no_splash -exit
 TWO_PROPAGATED = $(if $(filter propagated,$(VIEWS_CLOCKS)),1,0)
 
-.PHONY: two-instance two-instance-case
+.PHONY: two-instance two-instance-case two-instance-spef-case
 .SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(TWO_DIR)/dsc_pair_$(corner).spef)
 two-instance: $(TWO_DIR)/compare.txt
 
@@ -105,6 +107,10 @@ $(TWO_DIR)/compare.txt: $(foreach corner,$(VIEWS_CORNERS),$(TWO_DIR)/$(corner)_m
 	mv $@.new $@
 	cat $@
 
-# Each bad view in tests/cases/two_instance must make the comparison fail on its own pin.
-two-instance-case: $(TWO_DIR)/dsc_pair.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dsc_$(corner).lib $(TWO_DIR)/$(corner)_flat.txt)
+# Each bad view in tests/cases/two_instance must make the comparison fail on its own pin, and each bad
+# block SPEF in tests/cases/two_instance_spef must stop the stitching of the top nets.
+two-instance-spef-case:
+	$(PYTHON) scripts/two_instance_spef_cases.py tests/cases/two_instance_spef
+
+two-instance-case: two-instance-spef-case $(TWO_DIR)/dsc_pair.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/dsc_$(corner).lib $(TWO_DIR)/$(corner)_flat.txt)
 	$(PYTHON) scripts/two_instance_cases.py tests/cases/two_instance $(VIEWS_DIR) $(TWO_DIR) $(TWO_PROPAGATED)

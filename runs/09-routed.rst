@@ -126,8 +126,9 @@ Fill port setup rows differ by 230 to 290 ps, and the ring rows by 5 to
 within 1.0 ps (:doc:`04-two-instance`), so the difference comes with the
 propagated clock: the ring rows look like a clock edge taken the other way
 on one side, and the fill rows like the insertion delay counted once in the
-model and once more, or not at all, in the flat run. Neither has been
-traced yet.
+model and once more, or not at all, in the flat run. Both were traced later
+to the comparison's own top nets and to two faults of the models
+(:doc:`11-two-instance-routed`).
 
 ECO stage on the routed database
 --------------------------------

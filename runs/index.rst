@@ -127,9 +127,9 @@ its DRC column the detailed router's own count.
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
-and the RTL freeze in :doc:`05-rtl-freeze`. The first trial of the clock tree and
-global route stages, on the base-4 placement, is in :doc:`07-flow-trial`.
-The separate scan enable of chain 8 was tried on a copy of route-4, in
-:doc:`10-shift-enable`.
+and on the routed database in :doc:`11-two-instance-routed`. The RTL freeze
+is in :doc:`05-rtl-freeze`. The first trial of the clock tree and global route
+stages, on the base-4 placement, is in :doc:`07-flow-trial`. The separate scan
+enable of chain 8 was tried on a copy of route-4, in :doc:`10-shift-enable`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 from collections import defaultdict
@@ -6,13 +7,19 @@ from collections import defaultdict
 # copy, but a net that leaves a copy through a port belongs to the top, and the timer finds no parasitics
 # for it there: the port wires of both copies would be left out of the flat timing. Each top net is built
 # here from the port nets of the copies on it, joined at one node where the pins meet, so that the flat
-# case sees the same wires as the models. Coupling capacitance is grounded, as read_spef does by default.
+# case sees the same wires as the models. Coupling capacitance is grounded on the net's own node, as
+# read_spef does by default.
+#
+# Values are copied as they stand, so the file declares the block SPEF's own units. They differ between
+# sources: OpenRCX writes ns, pF and ohm, and the placement estimate ps, fF and kilohm.
+UNITS = ("*T_UNIT", "*C_UNIT", "*R_UNIT", "*L_UNIT")
 
 
 def read_spef(path):
     names = {}
     ports = set()
     nets = {}
+    units = {}
     section = None
     net = None
     with open(path) as spef:
@@ -21,6 +28,9 @@ def read_spef(path):
             if not words or line.startswith("//"):
                 continue
             key = words[0]
+            if key in UNITS:
+                units[key] = " ".join(words[1:])
+                continue
             if key == "*NAME_MAP":
                 section = "map"
                 continue
@@ -51,7 +61,7 @@ def read_spef(path):
                 net["cap"].append(words[1:])
             elif net is not None and section == "res":
                 net["res"].append(words[1:])
-    return names, ports, nets
+    return names, ports, nets, units
 
 
 def resolve(name, names):
@@ -64,15 +74,17 @@ def resolve(name, names):
 
 def main():
     block_spef, connections, output = sys.argv[1:4]
-    names, _, raw_nets = read_spef(block_spef)
+    names, _, raw_nets, units = read_spef(block_spef)
+    if set(units) != set(UNITS):
+        sys.exit(f"two_instance_spef: {block_spef} lacks {', '.join(sorted(set(UNITS) - set(units)))}")
     nets = {resolve(name, names): net for name, net in raw_nets.items()}
 
     written = 0
     missing = []
-    with open(output, "w") as out:
+    with open(output + ".new", "w") as out:
         out.write('*SPEF "ieee 1481-1999"\n*DESIGN "dsc_pair"\n*DATE ""\n*VENDOR ""\n*PROGRAM "two_instance_spef.py"\n')
         out.write('*VERSION ""\n*DESIGN_FLOW "PIN_CAP NONE"\n*DIVIDER /\n*DELIMITER :\n*BUS_DELIMITER []\n')
-        out.write("*T_UNIT 1 PS\n*C_UNIT 1 FF\n*R_UNIT 1 KOHM\n*L_UNIT 1 HENRY\n\n")
+        out.write("".join(f"{key} {units[key]}\n" for key in UNITS) + "\n")
         for line in open(connections):
             top_net, kind, *pins = line.split()
             junction = top_net if kind == "port" else f"{top_net}:0"
@@ -84,6 +96,12 @@ def main():
                 if net is None:
                     missing.append(f"{copy}/{port}")
                     continue
+
+                pins_here = {resolve(words[1], names) for words in net["conn"] if words[0] == "*I"}
+
+                def own(node):
+                    node = resolve(node, names)
+                    return node == port or node.partition(":")[0] == port or node in pins_here
 
                 def rename(node):
                     node = resolve(node, names)
@@ -101,10 +119,10 @@ def main():
                     elif words[0] == "*P" and kind == "port" and not any(item.startswith("*P") for item in conn):
                         conn.insert(0, f"*P {top_net} {words[2]}")
                 for words in net["cap"]:
-                    if len(words) == 2:
-                        caps[rename(words[0])] += float(words[1])
-                    else:
-                        caps[rename(words[0])] += float(words[2])
+                    node = next((node for node in words[:-1] if own(node)), None)
+                    if node is None:
+                        sys.exit(f"two_instance_spef: a capacitance of {port} in {block_spef} has no node of that net")
+                    caps[rename(node)] += float(words[-1])
                 for words in net["res"]:
                     resistors.append((rename(words[0]), rename(words[1]), float(words[2])))
             if not conn:
@@ -120,7 +138,9 @@ def main():
             out.write("*END\n\n")
             written += 1
     if missing:
+        os.remove(output + ".new")
         sys.exit(f"two_instance_spef: no port net in {block_spef} for {', '.join(missing[:5])} and {max(0, len(missing) - 5)} more")
+    os.replace(output + ".new", output)
     print(f"two_instance_spef: {written} top nets written to {output}")
 
 

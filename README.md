@@ -30,7 +30,7 @@ failing test.
 | port register latency, west and east | within 20 ps | 83.5 ps (missed) | route-4 |
 | static IR drop | at most 2% per rail | passes in signoff | route-4, signoff ir |
 | power | | 86.3 mW on the resident workload | route-4, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database; the two-instance comparison fails by up to 290 ps on fill ports and by 10 ns on the ring ports | route-4 |
+| Liberty models | SS, TT and FF | built from the routed database; the two-instance comparison agrees within 1.7 ps on every boundary path at each corner | route-4, run record "Two-instance comparison on the routed database" |
 
 ## Layout of the repository
 
@@ -111,8 +111,5 @@ Open (each is a row in signoff/pending):
   clk to ring_clk bound (-716 ps at SS). Chain 8 now has its own enable, `scan_en_ring`, timed on ring_clk; a
   trial on a copy of the routed database is in the run record "Scan enable of chain 8", and the next flow run
   must confirm it.
-- The two-instance comparison with the routed models fails: fill port setup differs by up to 290 ps between
-  the models and flat timing, and the ring rows by 10 ns, so the ring clock's edge or latency is modelled
-  differently on the two sides.
 - Four mutants survive (a clock gate enable held on, two extra waits in the prefetcher, one busy flag in the
   gather unit); the verification section of the specification gives the reason for each.
