@@ -482,7 +482,9 @@ period instead.
 All flops are swapped for scan flops after the floorplan, and nine chains
 are stitched after global placement by location. Chains 0 to 7 share the
 ``clk`` flops in eight slices of equal count from west to east, and chain 8
-takes the ring flops, with the nine falling-edge output flops first. The four
+takes the ring flops, with the nine falling-edge output flops first. Within
+a chain, the flops behind one clock gate follow each other, so that a shift
+path crosses between gated branches once for each gate. The four
 flops of the two reset synchronizers are not scan flops and are in no chain,
 and no chain ends on the first stage of a synchronizer.
 

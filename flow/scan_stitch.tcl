@@ -99,7 +99,44 @@ proc snake {insts direction} {
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
     }
-    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    return [keep_gated_together [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]]
+}
+
+# Flops behind one clock gate follow each other, at the place of the first of them. Interleaved by location,
+# the tag store's shift paths crossed between gated branches at almost every stage, and hold repair put about
+# 1,050 buffers on them in the crowded north, where global routing then overflowed (run route-5).
+proc keep_gated_together {order} {
+    set slots {}
+    set members [dict create]
+    foreach inst $order {
+        set clock [[$inst findITerm CLK] getNet]
+        set gate ""
+        if {$clock ne "NULL"} {
+            foreach iterm [$clock getITerms] {
+                if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    set gate [$clock getName]
+                }
+            }
+        }
+        if {$gate eq ""} {
+            lappend slots [list flop $inst]
+        } else {
+            if {![dict exists $members $gate]} {
+                lappend slots [list gate $gate]
+            }
+            dict lappend members $gate $inst
+        }
+    }
+    set result {}
+    foreach slot $slots {
+        lassign $slot kind item
+        if {$kind eq "flop"} {
+            lappend result $item
+        } else {
+            lappend result {*}[dict get $members $item]
+        }
+    }
+    return $result
 }
 
 # Falling-edge flops lead their chain, so that every flop adds one cycle of shift.

@@ -150,6 +150,5 @@ Its detailed route reached 1,521 violations after two passes, then stopped
 on two scan-enable pins without an access point (DRT-1231). The stage
 destroyed those two nets' wires and started the detailed route again from
 its first pass, as written. That second route was stopped unfinished when
-this record was committed, so there is no routed figure of the ECO yet. A restart that keeps
-the first route's passes, or that takes those pins' nets off before the
-first route, would save about 25 minutes.
+this record was committed. The ECO stage was run to the end on route-4
+later, in :doc:`12-eco-route-4`.
