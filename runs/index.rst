@@ -124,6 +124,36 @@ its DRC column the detailed router's own count.
      - 0
      - 11,021
      - :doc:`09-routed`
+   * - route-4, ECO
+     - 87b16e6, ECO c568a9d
+     - ECO stage, GDS, whole signoff run
+     - -140.8 (func), -670.2 (shift)
+     - -1,494
+     - -6.8
+     - 0
+     - 0
+     -
+     - :doc:`12-eco-route-4`
+   * - route-5
+     - f37322c, from the tree c568a9d
+     - global route, stopped with overflow
+     -
+     -
+     -
+     - 677
+     -
+     -
+     - :doc:`13-route-5`
+   * - grp
+     - e99f23a
+     - global route
+     - -87.5
+     - -4,746
+     - -106.7
+     - 0
+     -
+     -
+     - :doc:`13-route-5`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
@@ -131,5 +161,8 @@ and on the routed database in :doc:`11-two-instance-routed`. The RTL freeze
 is in :doc:`05-rtl-freeze`. The first trial of the clock tree and global route
 stages, on the base-4 placement, is in :doc:`07-flow-trial`. The separate scan
 enable of chain 8 was tried on a copy of route-4, in :doc:`10-shift-enable`.
+The ECO stage and a second whole sign-off run on route-4 are in
+:doc:`12-eco-route-4`, and the clean build route-5 and the scan chain
+grouping trial ``grp`` in :doc:`13-route-5`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.

@@ -8,9 +8,12 @@ at SS, and four copies abut in a row on a fill bus and a configuration ring that
 
 ![Routed dsc (run route-4): eight bank macros in four columns and the weight table in the south strip; clock cells in orange, massed over the tag store in the north](runs/routed.png)
 
-The design is not signed off. It has been routed to GDS at full size (run route-4), and a whole `signoff` run
-has been made on it: 22 checks pass, and rtl, crossings, drc, slack, clocks and electrical fail (run record
-"Routed design and the first whole sign-off run"). signoff/pending lists each miss. The RTL is frozen at commit
+The design is not signed off. It has been routed to GDS at full size (run route-4), repaired on the routed
+database by the ECO stage, and a whole `signoff` run on the result ends `SIGNOFF OPEN`: 22 checks pass, and rtl,
+drc, slack, clocks and electrical are open (run record "ECO stage on route-4"). signoff/pending lists each miss.
+The flow has changed since route-4 (M7 supply straps, register arrays mapped to flip-flops, `scan_en_ring`,
+SRAM clock buffers, scan chains grouped by clock gate); a clean build of it reaches global route with no
+overflow, and has not yet been routed (run record "Clean build route-5"). The RTL is frozen at commit
 4374e7f (run record "RTL freeze"): from there an RTL change needs a reason from a report, a review case or a
 failing test.
 
@@ -18,18 +21,18 @@ failing test.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | -196 ps worst setup slack in mode func after routing, before the ECO stage (70 endpoints) | route-4, signoff |
-| hold at every corner | no negative slack | -103 ps at FF after routing, before the ECO stage (924 endpoints) | route-4, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,309 after synthesis, 76,780 after routing with hold and clock buffers | route-4 |
+| core clock at SS | 1.0 GHz | -140.8 ps worst setup slack in mode func after the ECO stage (50 endpoints) | route-4 with ECO, signoff |
+| hold at every corner | no negative slack | -6.8 ps at FF after the ECO stage (5 endpoints) | route-4 with ECO, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,309 after synthesis, 74,489 after the ECO stage with hold and clock buffers | route-4 with ECO |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
 | outline | 1.4:1 at 54% starting utilization | 203.364 x 145.260 um, 55.7% at the floorplan, 61% routed | route-4 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation; the deck finds 110 M6 width markers at the supply via stacks | route-4, signoff drc |
-| SLVT share | at most 28% of cells | 0.58% (416 of 71,935 cells) | route-4 |
-| clock insertion and skew | at most 350 ps and 80 ps | 457.8 ps and 141.3 ps among the registers (missed) | route-4 |
-| port register latency, west and east | within 20 ps | 83.5 ps (missed) | route-4 |
-| static IR drop | at most 2% per rail | passes in signoff | route-4, signoff ir |
-| power | | 86.3 mW on the resident workload | route-4, signoff power |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation; the deck finds 110 M6 width markers at route-4's supply via stacks, which the M7 straps now replace | route-4 with ECO, signoff drc |
+| SLVT share | at most 28% of cells | 0.57% (425 of 74,489 cells) | route-4 with ECO |
+| clock insertion and skew | at most 350 ps and 80 ps | 487.2 ps and 139.8 ps among the registers (missed) | route-4 with ECO |
+| port register latency, west and east | within 20 ps | 81.4 ps (missed) | route-4 with ECO |
+| static IR drop | at most 2% per rail | 1.81% (12.7 mV) | route-4 with ECO, signoff ir |
+| power | | 86.3 mW on the resident workload | route-4 with ECO, signoff power |
 | Liberty models | SS, TT and FF | built from the routed database; the two-instance comparison agrees within 1.7 ps on every boundary path at each corner | route-4, run record "Two-instance comparison on the routed database" |
 
 ## Layout of the repository
@@ -91,24 +94,30 @@ Closed:
   branches, and mutants pass their bars; the bench passes on the synthesized and the final netlists.
 - Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, clock tree with our
   own trunk, SRAM taps and leaf balance, global and detailed routing with no violation, GDS.
-- signoff passes lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, placement, macros,
-  grid, routing, power, ir, lvs, corners, parasitics, constrained, exceptions, sdc and goals on route-4.
-- Own checks on the routed database: scan flush through the nine chains, four-state reset check, Vt mix,
-  pass-through latency, floorplan and pin twins pass.
+- signoff passes design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
+  macros, grid, routing, power, ir, lvs, corners, parasitics, constrained, exceptions, sdc and goals on route-4
+  after the ECO stage.
+- Own checks on route-4: scan flush through the nine chains, four-state reset check, Vt mix, pass-through
+  latency, floorplan and pin twins pass. After the ECO stage, Vt mix and pass-through pass again, and the
+  floorplan check fails because it now wants chain 8 on `scan_en_ring`, which route-4 lacks.
 
 Open (each is a row in signoff/pending):
-- Setup and hold after routing. The ECO stage (`make eco`, between detailed routing and finish) repairs slew,
-  setup and hold on the routed database. On route-4 it reached +14.9 ps setup and +5.0 ps hold before its
-  reroute, with 2,552 buffers; the reroute restarted after two pins without access (DRT-1231) and was stopped
-  unfinished, so the routed ECO has no sign-off figure yet.
-- Clock tree: insertion, register skew and the fill port registers miss their targets after routing, because
-  clock nets detour through the crowded tag store region and the shared SRAM clock buffer drives a 130 um net.
-  signoff's clocks check finds 73 port registers more than 50 ps from the mean and clock pins over 60 ps slew at TT.
-- DRC: the stacked supply vias from M5 to M8 leave M6 pads 1.57 um tall, over the deck's 640 nm M6 width.
-- rtl: signoff pairs 793 RTL registers with no final-netlist register and finds 820 next states different.
-  The equivalence of the final and synthesized netlists and the bench on both netlists pass.
+- Setup after routing. The ECO stage (`make eco`, between detailed routing and finish) repairs slew, setup and
+  hold on the routed database and then routes every net again from its guides. On route-4 it brought hold to
+  -6.8 ps (5 endpoints) and setup to -140.8 ps (50 endpoints): the worst path runs from the core reset
+  synchronizer, clocked 146 ps after the tag store clock gates, to all 128 gate enables, and needs an earlier
+  clock or a reset tree of its own. 152 pins are still over the slew limit at SS.
+- Clock tree: insertion, register skew and the fill port registers miss their targets after routing.
+  signoff's clocks check finds 73 port registers more than 50 ps from the mean and clock pins over 60 ps slew
+  at TT. In the current flow the nine SRAM pin buffers hang from one driver at their centre, which clocked
+  bank 0 135 ps after its write data registers at global route (variant grp); they need a tree of their own.
+- DRC: route-4's stacked supply vias from M5 to M8 leave M6 pads 1.57 um tall (110 markers). The grid now has
+  M7 straps instead, and no routed design has it yet.
+- rtl: on route-4, 820 next states differ, because its synthesis packed register arrays into wider words.
+  Synthesis now maps the arrays to flip-flops first, and the rtl check passes on the new synthesized netlist;
+  no routed design has it yet.
 - In mode `shift` on route-4, `scan_en` reaches the SE pins of the 496 ring flops of chain 8 through the 1 ns
-  clk to ring_clk bound (-716 ps at SS). Chain 8 now has its own enable, `scan_en_ring`, timed on ring_clk; a
+  clk to ring_clk bound (-670 ps at SS after the ECO stage). Chain 8 now has its own enable, `scan_en_ring`, timed on ring_clk; a
   trial on a copy of the routed database is in the run record "Scan enable of chain 8", and the next flow run
   must confirm it.
 - Four mutants survive (a clock gate enable held on, two extra waits in the prefetcher, one busy flag in the
