@@ -168,4 +168,25 @@ at FF against 291 ps at its write data registers. The SRAM buffers need a
 tree of their own, or a driver for each column of banks. The worst setup
 path ends at a fill write data register (``u_fill.fill_wr_data``).
 
-Not run on ``grp``: detailed routing, the ECO stage, finish and sign-off.
+Detailed routing of ``grp`` (``make route``) took 62 minutes on eight
+threads (13.0 GB peak) and ended with no violation, with 495,079 um of wire
+against 561,825 um on route-4:
+
+.. code-block:: text
+
+   iteration     0      1      2    3   4  5  6  7
+   violations 26,714  3,631  2,868  216  13  1  1  0
+
+Timed with OpenRCX parasitics at both corners, as the ECO stage does before
+its repair, the routed ``grp`` database reads:
+
+.. code-block:: text
+
+   stage                  corner  setup WNS  setup TNS  hold WNS
+   routed, before ECO     slow        -75.2    -2137.7     -44.7
+   routed, before ECO     fast        244.1        0.0     -91.0
+   routed, before ECO     all   94 setup and 584 hold endpoints failing
+
+Route-4 read -196.0 ps setup and -103.0 ps hold, with 70 setup and 923 hold
+endpoints failing, at the same point. Not run on ``grp``: the ECO stage,
+finish and sign-off.

@@ -154,6 +154,16 @@ its DRC column the detailed router's own count.
      -
      -
      - :doc:`13-route-5`
+   * - grp
+     - e99f23a
+     - detailed route, before the ECO stage (extracted)
+     - -75.2
+     - -2,138
+     - -91.0
+     - 0
+     - 0
+     -
+     - :doc:`13-route-5`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
