@@ -12,8 +12,9 @@ The design is not signed off. It has been routed to GDS at full size (run route-
 database by the ECO stage, and a whole `signoff` run on the result ends `SIGNOFF OPEN`: 22 checks pass, and rtl,
 drc, slack, clocks and electrical are open (run record "ECO stage on route-4"). signoff/pending lists each miss.
 The flow has changed since route-4 (M7 supply straps, register arrays mapped to flip-flops, `scan_en_ring`,
-SRAM clock buffers, scan chains grouped by clock gate); a clean build of it reaches global route with no
-overflow, and has not yet been routed (run record "Clean build route-5"). The RTL is frozen at commit
+SRAM clock buffers, scan chains grouped by clock gate). Built with it, variant grp routes with no violation
+and reads -75.2 ps setup and -91.0 ps hold before the ECO stage, which has not yet run on it (run record
+"Clean build route-5"). The RTL is frozen at commit
 4374e7f (run record "RTL freeze"): from there an RTL change needs a reason from a report, a review case or a
 failing test.
 
