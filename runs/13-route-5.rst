@@ -188,5 +188,9 @@ its repair, the routed ``grp`` database reads:
    routed, before ECO     all   94 setup and 584 hold endpoints failing
 
 Route-4 read -196.0 ps setup and -103.0 ps hold, with 70 setup and 923 hold
-endpoints failing, at the same point. Not run on ``grp``: the ECO stage,
-finish and sign-off.
+endpoints failing, at the same point.
+
+The scan flush (``make scan-flush`` on ``5_3_fillcell.odb``) passes on the
+routed ``grp`` database: 12,884 scan flops in nine chains, chain 8 shifting
+on ``scan_en_ring``, 3,106 shifts with no wrong state or scan-out bit. Not run
+on ``grp``: the ECO stage, finish, sign-off and the other own checks.
