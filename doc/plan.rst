@@ -823,7 +823,10 @@ insertion limit of 350 ps with at most 80 ps of skew.
 
 Bank clock pins are taken off the tree before clock tree synthesis and hung
 from it ahead of their input registers, so that their 50 ps input hold is
-met by skew rather than by hold buffers. The fill port registers at both edges
+met by skew rather than by hold buffers. Each bank is fed through three
+buffers: one driver for all banks at the centre of their clock pins, a branch
+buffer of its own beside that driver, which drives a wire of its own to the
+bank, and a buffer beside the bank's clock pin. The fill port registers at both edges
 sit on branches balanced to within 20 ps. Clock gates (``dsc_clock_gate``
 around the ASAP7 ICG, with the test enable on ``scan_en``) cover the tag store
 entries, the footprint buffer and idle filter stages.

@@ -9,13 +9,14 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# Each SRAM is clocked through two buffers fed from the first net, going up the tree from the registers
+# Each SRAM is clocked through three buffers fed from the first net, going up the tree from the registers
 # that drive its inputs, that leads their mean arrival by DSC_SRAM_CLOCK_LEAD ps plus the buffers at the slow
 # corner. The SRAM then captures early enough that its 50 ps input hold is met mostly by the tree rather
 # than by hold buffers. The buffers keep the 25 fF clock pins off the tree.
 set lead $::env(DSC_SRAM_CLOCK_LEAD)
-set buffer_delay 60
+set buffer_delay 130
 set driver_cell BUFx24_ASAP7_75t_L
+set branch_cell BUFx12f_ASAP7_75t_L
 set pin_cell BUFx12f_ASAP7_75t_L
 
 proc tree_input {pin} {
@@ -87,9 +88,12 @@ foreach line $sram_report {
 }
 
 # Timing stays valid only until the first edit, so the taps are all chosen before any is made. Each tap
-# net takes one driver buffer at the centre of its SRAMs' clock pins, and each SRAM gets a buffer of its own
-# beside its clock pin. A single buffer for four banks drove 130 um of wire and 100 fF of pins, and clocked
-# them 80 to 140 ps later than planned (run route-4). Detailed placement legalizes the buffers after repair.
+# net takes one driver buffer at the centre of its SRAMs' clock pins. Beside it, each SRAM has a branch
+# buffer of its own that drives one wire to a buffer beside the SRAM's clock pin. A single buffer for four
+# banks drove 130 um of wire and 100 fF of pins, and clocked them 80 to 140 ps later than planned (run
+# route-4). One driver for the nine pin buffers drove a shared Steiner tree of 74 fF whose far ends saw
+# 437 ps of slew and 143 ps of wire delay at global route (variant grp). Detailed placement legalizes the
+# buffers after repair.
 proc place_off_macros {buffer x y} {
     set master [$buffer getMaster]
     lassign [off_macros $x $y [$master getWidth] [$master getHeight] [ord::microns_to_dbu 3.0]] x y
@@ -98,6 +102,7 @@ proc place_off_macros {buffer x y} {
 }
 
 set driver_master [[ord::get_db] findMaster $driver_cell]
+set branch_master [[ord::get_db] findMaster $branch_cell]
 set pin_master [[ord::get_db] findMaster $pin_cell]
 set tap_groups [dict create]
 foreach tap $taps {
@@ -114,11 +119,18 @@ dict for {net_name insts} $tap_groups {
     [$driver findITerm Y] connect $driven
     set sum_x 0
     set sum_y 0
+    set branches {}
     foreach inst $insts {
+        set branch [odb::dbInst_create $block $branch_master sram_clock_branch_$pin_index]
+        set branched [odb::dbNet_create $block sram_clock_branch_${pin_index}_net]
+        $branched setSigType CLOCK
+        [$branch findITerm A] connect $driven
+        [$branch findITerm Y] connect $branched
+        lappend branches $branch
         set buffer [odb::dbInst_create $block $pin_master sram_clock_buffer_$pin_index]
         set buffered [odb::dbNet_create $block sram_clock_$pin_index]
         $buffered setSigType CLOCK
-        [$buffer findITerm A] connect $driven
+        [$buffer findITerm A] connect $branched
         [$buffer findITerm Y] connect $buffered
         set clock_iterm [$inst findITerm clk]
         $clock_iterm connect $buffered
@@ -128,7 +140,12 @@ dict for {net_name insts} $tap_groups {
         incr sum_x $x
         incr sum_y $y
     }
-    place_off_macros $driver [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+    set centre_x [expr {$sum_x / [llength $insts]}]
+    set centre_y [expr {$sum_y / [llength $insts]}]
+    place_off_macros $driver $centre_x $centre_y
+    foreach branch $branches {
+        place_off_macros $branch $centre_x $centre_y
+    }
     incr index
 }
 global_connect
