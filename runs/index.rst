@@ -164,6 +164,26 @@ its DRC column the detailed router's own count.
      - 0
      -
      - :doc:`13-route-5`
+   * - route-6
+     - e7fc3a5, from the tree 8df3b9b
+     - global route
+     - -45.1
+     - -2,016
+     - -33.6
+     - 0
+     -
+     -
+     - :doc:`14-route-6`
+   * - route-6
+     - e7fc3a5, from the tree 8df3b9b
+     - ECO stage, GDS, whole signoff run
+     - -18.3 (func), passes (shift)
+     - -41
+     - -0.3
+     - 0
+     - 0
+     - 10,677
+     - :doc:`14-route-6`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
@@ -173,6 +193,7 @@ stages, on the base-4 placement, is in :doc:`07-flow-trial`. The separate scan
 enable of chain 8 was tried on a copy of route-4, in :doc:`10-shift-enable`.
 The ECO stage and a second whole sign-off run on route-4 are in
 :doc:`12-eco-route-4`, and the clean build route-5 and the scan chain
-grouping trial ``grp`` in :doc:`13-route-5`.
+grouping trial ``grp`` in :doc:`13-route-5`. The clean build route-6, from
+a clean checkout through ``make -k signoff``, is in :doc:`14-route-6`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.

@@ -6,15 +6,14 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-4): eight bank macros in four columns and the weight table in the south strip; clock cells in orange, massed over the tag store in the north](runs/routed.png)
+![Routed dsc (run route-6): eight bank macros in four columns and the weight table in the south strip; clock cells in orange, massed over the tag store in the north](runs/routed.png)
 
-The design is not signed off. It has been routed to GDS at full size (run route-4), repaired on the routed
-database by the ECO stage, and a whole `signoff` run on the result ends `SIGNOFF OPEN`: 22 checks pass, and rtl,
-drc, slack, clocks and electrical are open (run record "ECO stage on route-4"). signoff/pending lists each miss.
-The flow has changed since route-4 (M7 supply straps, register arrays mapped to flip-flops, `scan_en_ring`,
-SRAM clock buffers, scan chains grouped by clock gate). Built with it, variant grp routes with no violation
-and reads -75.2 ps setup and -91.0 ps hold before the ECO stage, which has not yet run on it (run record
-"Clean build route-5"). The RTL is frozen at commit
+The design is not signed off. `make -k signoff` has run from a clean checkout through GDS, the sign-off command
+and every own check (run route-6, run record "Clean build route-6"). On its final database, signoff ends
+`SIGNOFF OPEN`, with 23 checks passing and ir, slack, clocks and electrical open: setup misses by 18.3 ps at six tag store clock gate enables, hold by 0.3 ps at one scan input,
+three pins are over the slew limit by up to 9 ps, 13 clock pins over the clock slew limit at TT, and the
+static drop on VSS is 2.41% against 2%. The own clock tree check misses insertion, skew and the fill port
+spread. signoff/pending lists each miss. The RTL is frozen at commit
 4374e7f (run record "RTL freeze"): from there an RTL change needs a reason from a report, a review case or a
 failing test.
 
@@ -22,19 +21,19 @@ failing test.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | -140.8 ps worst setup slack in mode func after the ECO stage (50 endpoints) | route-4 with ECO, signoff |
-| hold at every corner | no negative slack | -6.8 ps at FF after the ECO stage (5 endpoints) | route-4 with ECO, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,309 after synthesis, 74,489 after the ECO stage with hold and clock buffers | route-4 with ECO |
+| core clock at SS | 1.0 GHz | -18.3 ps worst setup slack in mode func after the ECO stage (6 endpoints, tag store clock gate enables); mode shift passes | route-6, signoff |
+| hold at every corner | no negative slack | -0.3 ps at FF after the ECO stage (1 endpoint) | route-6, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,357 after synthesis, 67,213 logic cells after the ECO stage with hold and clock buffers | route-6 |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 203.364 x 145.260 um, 55.7% at the floorplan, 61% routed | route-4 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation; the deck finds 110 M6 width markers at route-4's supply via stacks, which the M7 straps now replace | route-4 with ECO, signoff drc |
-| SLVT share | at most 28% of cells | 0.57% (425 of 74,489 cells) | route-4 with ECO |
-| clock insertion and skew | at most 350 ps and 80 ps | 487.2 ps and 139.8 ps among the registers (missed) | route-4 with ECO |
-| port register latency, west and east | within 20 ps | 81.4 ps (missed) | route-4 with ECO |
-| static IR drop | at most 2% per rail | 1.81% (12.7 mV) | route-4 with ECO, signoff ir |
-| power | | 86.3 mW on the resident workload | route-4 with ECO, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database; the two-instance comparison agrees within 1.7 ps on every boundary path at each corner | route-4, run record "Two-instance comparison on the routed database" |
+| outline | 1.4:1 at 54% starting utilization | 203.364 x 145.260 um, 55.8% at the floorplan, 59% routed | route-6 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation; signoff's DRC passes | route-6, signoff drc |
+| SLVT share | at most 28% of cells | 0.65% (435 of 67,213 cells) | route-6 |
+| clock insertion and skew | at most 350 ps and 80 ps | 486.7 ps and 91.8 ps among the registers (missed) | route-6 |
+| port register latency, west and east | within 20 ps | 26.5 ps (missed) | route-6 |
+| static IR drop | at most 2% per rail | VDD 1.78%, VSS 2.41% (missed) | route-6, signoff ir |
+| power | | 85.5 mW on the resident workload | route-6, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 5 ps on every boundary pin but one at each corner, and misses by up to 8.8 ps at u1/fill_in_data[12] | route-6 |
 
 ## Layout of the repository
 
@@ -94,32 +93,26 @@ Closed:
 - Full RTL at N = 4, frozen at 4374e7f. The ten bench runs pass, coverage is 99.6% of lines and 99.3% of
   branches, and mutants pass their bars; the bench passes on the synthesized and the final netlists.
 - Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, clock tree with our
-  own trunk, SRAM taps and leaf balance, global and detailed routing with no violation, GDS.
+  own trunk, SRAM taps and leaf balance, global and detailed routing with no violation, the ECO stage, GDS.
+- `make -k signoff` from a clean checkout through GDS, signoff, the own checks, the views and the two-instance
+  comparison (run route-6).
 - signoff passes design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
-  macros, grid, routing, power, ir, lvs, corners, parasitics, constrained, exceptions, sdc and goals on route-4
-  after the ECO stage.
-- Own checks on route-4: scan flush through the nine chains, four-state reset check, Vt mix, pass-through
-  latency, floorplan and pin twins pass. After the ECO stage, Vt mix and pass-through pass again, and the
-  floorplan check fails because it now wants chain 8 on `scan_en_ring`, which route-4 lacks.
+  macros, grid, routing, power, lvs, corners, parasitics, constrained, exceptions, sdc, drc, rtl and goals
+  on route-6.
+- Own checks on route-6: scan flush through the nine chains, four-state reset check, Vt mix, pass-through
+  latency, floorplan and pin twins pass. The clock tree check and the two-instance comparison miss (below).
 
 Open (each is a row in signoff/pending):
-- Setup after routing. The ECO stage (`make eco`, between detailed routing and finish) repairs slew, setup and
-  hold on the routed database and then routes every net again from its guides. On route-4 it brought hold to
-  -6.8 ps (5 endpoints) and setup to -140.8 ps (50 endpoints): the worst path runs from the core reset
-  synchronizer, clocked 146 ps after the tag store clock gates, to all 128 gate enables, and needs an earlier
-  clock or a reset tree of its own. 152 pins are still over the slew limit at SS.
-- Clock tree: insertion, register skew and the fill port registers miss their targets after routing.
-  signoff's clocks check finds 73 port registers more than 50 ps from the mean and clock pins over 60 ps slew
-  at TT. In the current flow the nine SRAM pin buffers hang from one driver at their centre, which clocked
-  bank 0 135 ps after its write data registers at global route (variant grp); they need a tree of their own.
-- DRC: route-4's stacked supply vias from M5 to M8 leave M6 pads 1.57 um tall (110 markers). The grid now has
-  M7 straps instead, and no routed design has it yet.
-- rtl: on route-4, 820 next states differ, because its synthesis packed register arrays into wider words.
-  Synthesis now maps the arrays to flip-flops first, and the rtl check passes on the new synthesized netlist;
-  no routed design has it yet.
-- In mode `shift` on route-4, `scan_en` reaches the SE pins of the 496 ring flops of chain 8 through the 1 ns
-  clk to ring_clk bound (-670 ps at SS after the ECO stage). Chain 8 now has its own enable, `scan_en_ring`, timed on ring_clk; a
-  trial on a copy of the routed database is in the run record "Scan enable of chain 8", and the next flow run
-  must confirm it.
+- Setup: -18.3 ps at SS at six tag store clock gate enables. The gates are clocked at 293 ps and the tag
+  compare registers at 446 ps, so the compare and its enable buffers (46 and 57 loads) have 850 ps. This needs
+  a later gate clock, an earlier compare register or an enable register, not more repair.
+- Hold: -0.3 ps at FF at one scan input. The ECO stage repaired it to its 5 ps margin on estimated parasitics,
+  and its full reroute took the rest.
+- Slew: three pins over 320 ps at SS, up to 329.2 ps; 13 clock pins over 60 ps at TT, up to 69.8 ps.
+- Static IR drop on VSS: 2.41%, rising towards the east edge; VDD reads 1.78%. Route-4's grid, with stacked
+  vias from M5 to M8 in place of the M7 straps, read 1.81%. The cause is not yet traced.
+- Clock tree: insertion 486.7 ps (350), register skew 91.8 ps (80) and fill port registers 26.5 ps apart (20).
+- Two-instance comparison: at one boundary pin, u1/fill_in_data[12], the Liberty models and the flat extracted
+  pair differ by 5.8 to 8.8 ps (limit 5). The cause is not yet traced.
 - Four mutants survive (a clock gate enable held on, two extra waits in the prefetcher, one busy flag in the
   gather unit); the verification section of the specification gives the reason for each.
