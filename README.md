@@ -67,7 +67,7 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make finish` | the flow through clock tree, global and detailed routing, the ECO stage and finish to `6_final.odb` and `6_final.gds` |
-| `make eco` | the ECO stage alone: slew, setup and hold repair on the routed database, with extracted parasitics, and an incremental route |
+| `make eco` | the ECO stage alone: slew, setup and hold repair on the routed database, with extracted parasitics, then every net routed again from its guides |
 | `make routed-picture` | the layout picture of `6_final.odb` (runs/routed.png) |
 | `make signoff` | rebuilds the layout through GDS, runs `signoff run signoff/dsc.toml` and every own check (use `-k`) |
 | `make own-checks` | Vt mix, clock insertion, skew and port register latency, pin twins and the three-cycle pass-through on the routed database |
