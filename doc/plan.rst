@@ -604,8 +604,8 @@ The outline is the die, 1.4 times as wide as it is tall, with 2.16 um (eight
 rows) between the die and core edges on every side. The core holds the
 standard cells and the macros at 54% utilization (cell and macro area over
 core area). ``scripts/die_size.py`` derives the outline from the synthesized
-cell area, and the figures below are from its run on the first synthesis in
-the flow (run base-1).
+cell area. The figures below are from its run on the frozen netlist (the
+synthesis of run route-6, the same netlist as at the RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -613,21 +613,19 @@ the flow (run base-1).
 
    * - item
      - area
-   * - standard cells after synthesis (60,580 cells)
-     - 8,330 um\ :sup:`2`
-   * - growth when 11,751 flops are swapped for scan flops
-     - 857 um\ :sup:`2`
-   * - banks, 8 x 16.72 x 42.0 um
-     - 5,618 um\ :sup:`2`
-   * - weight table, 16.72 x 21.6 um
-     - 361 um\ :sup:`2`
+   * - standard cells after synthesis
+     - 8,709 um\ :sup:`2`
+   * - growth when 12,913 flops are swapped for scan flops
+     - 941 um\ :sup:`2`
+   * - banks, 8 x 16.72 x 42.0 um, and weight table, 16.72 x 21.6 um
+     - 5,979 um\ :sup:`2`
    * - total
-     - 15,166 um\ :sup:`2`
+     - 15,629 um\ :sup:`2`
    * - core needed at 54%
-     - 28,084 um\ :sup:`2`
+     - 28,944 um\ :sup:`2`
 
-Solving (1.4h - 4.32)(h - 4.32) = 28,084 gives a die height ``h`` of
-145.3 um, which is rounded to whole rows (0.27 um):
+Solving (1.4h - 4.32)(h - 4.32) = 28,944 gives a die height ``h`` of
+147.4 um, which is rounded to whole rows (0.27 um):
 
 .. list-table::
    :header-rows: 1
@@ -637,16 +635,19 @@ Solving (1.4h - 4.32)(h - 4.32) = 28,084 gives a die height ``h`` of
      - size
      - area
    * - die
-     - 203.364 x 145.260 um
-     - 29,541 um\ :sup:`2`
+     - 206.388 x 147.420 um
+     - 30,426 um\ :sup:`2`
    * - core
-     - 199.044 x 140.940 um
-     - 28,053 um\ :sup:`2`
+     - 202.068 x 143.100 um
+     - 28,916 um\ :sup:`2`
    * - utilization
      -
      - 54.1%
 
-At RTL freeze the die area becomes a goal in the limits.
+Runs up to route-6 used a die of 203.364 x 145.260 um, sized on the first
+synthesis (run base-1), which the frozen netlist filled to 55.8% at the
+floorplan. The die area is a goal in the limits from the RTL freeze on, and
+the floorplan check holds the utilization to 54% within one point.
 
 Bank band
 ---------
@@ -685,26 +686,26 @@ narrower than 30 um.
      - total
    * - 18
      - 16.72
-     - 42.082
+     - 43.594
      - 16.72
      - 12
      - 16.72
-     - 42.082
+     - 43.594
      - 16.72
      - 18
-     - 199.044
+     - 202.068
 
-A channel is 42.082 x 85.2 = 3,585 um\ :sup:`2`. At N = 16, the largest
+A channel is 43.594 x 85.2 = 3,714 um\ :sup:`2`. At N = 16, the largest
 setting, it would hold two slices with eight range lanes, the funnels and
 about 550 bank-side registers, for about 1,600 um\ :sup:`2` of cells, which
-would fill it to about 45%.
+would fill it to about 43%.
 
 The macros have a keep-out of 2.16 um on each side. The band is centred in
 the core on the 2.16 um grid, but never lower than the weight table (21.6 um),
 two keep-outs and one 2.16 um strip of rows, 28.08 um above the core edge.
 Both rules place it from y = 30.24 to y = 115.44 um, which leaves 28.08 um for
-the south strip and 27.66 um for the north strip. The bank columns start at
-x = 20.142, 78.948, 107.676 and 166.482 um, on the site grid.
+the south strip and 29.82 um for the north strip. The bank columns start at
+x = 20.142, 80.460, 109.188 and 169.506 um, on the site grid.
 
 Strips
 ------
@@ -788,16 +789,27 @@ straps shared with the signals. The grid (``flow/pdn.tcl``) has:
      - straps over the logic
    * - M7
      - 0.544 um
-     - 21.6 um
-     - straps under the M9 straps, joining M6 to M8
+     - 20.7 um
+     - straps joining M6 to M8
    * - M8
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
      - mesh
    * - M9
      - 1.6 um
-     - 21.6 um
+     - 10.8 um
      - mesh, and the block's supply pins
+
+Each pitch holds one ground and one power strap. The pitches of M7 and M9 are
+fitted to the core width and that of M8 to the core height, so that the outer
+straps sit equally far inside opposite edges, with ground first at the west
+and south and power last at the east and north. On route-6 the grid had a
+pitch of 21.6 um on M7 to M9 from a fixed offset, and the outermost ground
+straps on M7 and M9 lay 21 um inside the east edge. Ground read 2.41% of
+static IR drop there, and both nets read about 1.8% between straps. A hand
+estimate of the drop along each layer puts most of that on the M7 straps,
+which carried current up to 10.8 um to the next M8 strap. M8 and M9 carry no
+signals, so they were made twice as dense.
 
 Each layer meets the next at a strap of its own. A first grid without M7
 straps reached the M5 straps through stacked vias from M8, which left M6 pads

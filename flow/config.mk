@@ -40,8 +40,8 @@ export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 # FLOORPLAN
 # From scripts/die_size.py on the synthesized netlist: 1.4:1, 54% of the core taken by cells (after the
 # scan swap) and macros, 2.16 um between die and core edges.
-export DIE_AREA = 0 0 203.364 145.260
-export CORE_AREA = 2.16 2.16 201.204 143.100
+export DIE_AREA = 0 0 206.388 147.420
+export CORE_AREA = 2.16 2.16 204.228 145.260
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -68,8 +68,8 @@ set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
     $cell_area $macro_area $core_area $utilization]
 puts [format "FIGURE floorplan_utilization_pct %.2f" $utilization]
-if {abs($utilization - 54.0) > 2.0} {
-    fail [format "utilization at the floorplan is %.1f%%, not 54%% within 2 points" $utilization]
+if {abs($utilization - 54.0) > 1.0} {
+    fail [format "utilization at the floorplan is %.1f%%, not 54%% within 1 point" $utilization]
 }
 
 # MACROS
