@@ -4,77 +4,205 @@ Sabzevar-DSC integration notes
 
 The SoC places four copies of ``dsc`` in a row, abutted east edge to west edge,
 and each renders a quarter of the display volume's bricks. The fill bus and
-the configuration ring run through the row from west to east. The port and
-register details are in the Sabzevar-DSC interface document.
+the configuration ring enter each copy on its west edge and leave it on its
+east edge, so the row needs no routing between copies. Each copy has its own
+fill request port on the north edge and its own voxel stream on the south
+edge, and takes ``clk`` from the SoC clock spine at its southwest corner. The
+ports and registers are specified in the Sabzevar-DSC interface document.
+
+Figures below name the run that made them. Route-6 is the last clean build
+(run record "Clean build route-6"), on a die of 203.364 x 145.260 um, and its
+database is not signed off. The outline, the M7, M8 and M9 supply straps and
+the clock tree change in the next run, so the figures of pin position, supply
+strap and clock latency given here for route-6 will change, and the views of
+that run replace them.
 
 
-Abutment
-========
-
-Every ``fill_out_*`` and ``ring_out_*`` pin on the east edge sits at the same
-offset and on the same layer (M4 or M6) as its ``fill_in_*`` or ``ring_in_*``
-twin on the west edge, so the copies connect by abutment with no routing
-between them. The memory controller drives ``fill_in_*`` of the west-most
-copy, and the ring master drives its ``ring_clk_in`` and ``ring_in_*``. The
-``fill_out_*`` pins of the east-most copy are not used and may be left
-unconnected. Its ``ring_clk_out`` and ``ring_out_*`` return to the ring master,
-which receives read data there.
-
-The fill bus takes three cycles through each copy, so a beat reaches the
-fourth copy nine cycles after the first and leaves it twelve cycles after. The
-latency is the same in all copies and does not depend on reset or traffic.
-Each side of a boundary is timed with 350 ps of external delay. The clock
-latency at the west and east port registers must agree within 20 ps in each
-copy, so a boundary path between two copies leaves about 300 ps of the cycle
-for the difference in clock arrival between neighbours.
-
-The ring delays by one ring clock per copy, and ``ring_out_*`` is launched on
-the falling edge, so hold across a boundary does not depend on the ring clock
-insertion of either copy.
-
-
-Memory controller
+Abutment and pins
 =================
 
-The memory controller takes requests from the ``req_*`` port of each copy
-and answers each accepted request with all eight beats of the block, sent on
-the fill bus after the request was accepted. It may answer several requests
-for one block with a single delivery only if all of them were accepted before
-the first beat of that delivery was sent. Beats may come in any order and may
-interleave with other blocks. A copy requests a block once for each miss and
-never repeats or withdraws a request except when it is reset, so every
-accepted request must be answered.
+Pin positions are set by ``flow/pins.tcl`` from the die outline, and the
+placer snaps each pin to its track. The pin order file ``dsc.pins`` of each
+run gives the edge, order, layer and offset of every signal pin, measured at
+the pin's centre from the die's lower left corner.
+
+- On the west edge, the ring pins start at y = 12 um and the fill bus is
+  centred on the die height. Pins follow each other at 0.576 um and alternate
+  between M4 and M6, starting on M4, so each layer keeps 1.152 um between its
+  own pins.
+- Every east pin is placed at the die width with the layer and offset of its
+  west twin (``fill_out_*`` of ``fill_in_*``, ``ring_out_*`` of ``ring_in_*``
+  and ``ring_clk_out`` of ``ring_clk_in``). The east edge of one copy therefore
+  matches the west edge of the next pin for pin.
+- The north and south groups lie on M5 at a pitch of 1.152 um. ``req_*`` and
+  ``vox_*`` are centred on the die width. ``clk``, ``rst_n`` and
+  ``ring_rst_n`` start at x = 3 um and the scan pins at x = 8 um, so these
+  keep their place when the outline changes.
+
+Within a group, pins follow the order of the ports in the script and then
+ascending bit order. In route-6 the groups lie as below (``dsc.pins`` of
+route-6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 14 20 20
+
+   * - pins, in order
+     - edge
+     - layer
+     - placed by
+     - route-6 offset (um)
+   * - ``ring_in_valid``, ``ring_in_data`` bits 0 to 7, ``ring_clk_in``
+     - west
+     - M4, M6 alternating
+     - from y = 12 um
+     - 12.012 to 17.168
+   * - ``fill_in_valid``, ``fill_in_beat``, ``fill_in_tag``,
+       ``fill_in_data``, each from bit 0
+     - west
+     - M4, M6 alternating
+     - centred on die height
+     - 28.860 to 115.856
+   * - ``ring_out_*``, ``ring_clk_out``, ``fill_out_*``
+     - east
+     - as the west twin
+     - west twin's offset
+     - as the west twin
+   * - ``req_valid``, ``req_ready``, ``req_addr`` from bit 0
+     - north
+     - M5
+     - centred on die width
+     - 86.700 to 115.500
+   * - ``clk``, ``rst_n``, ``ring_rst_n``
+     - south
+     - M5
+     - from x = 3 um
+     - 2.988, 4.140, 5.292
+   * - ``scan_en``, ``scan_en_ring``, ``scan_in`` and ``scan_out`` from bit 0
+     - south
+     - M5
+     - from x = 8 um
+     - 7.980 to 29.868
+   * - ``vox_valid``, ``vox_ready``, ``vox_data`` from bit 0
+     - south
+     - M5
+     - centred on die width
+     - 63.660 to 138.540
+
+The floorplan check of route-6 matched all 162 west pins to their east twins
+in layer and offset, with none unmatched. On the new outline the fill bus,
+``req_*`` and ``vox_*`` move with the die size, and the other groups stay.
 
 
-Clock, resets and power
-=======================
+Fill bus
+========
 
-The ``clk`` pin is at the southwest corner, where the SoC clock spine taps each
-copy. ``rst_n`` and ``ring_rst_n`` sit beside it on the south edge. Both are
-asynchronous and are synchronized inside the block, and each copy may be
-reset alone without stopping the fill bus for the others.
+The memory controller drives ``fill_in_*`` of the west-most copy. Each copy
+registers every beat at its west edge, near its centre and at its east edge,
+with only the output buffers between the last register and the east pins, so
+``fill_out_*`` in cycle ``c + 3`` equals ``fill_in_*`` in cycle ``c``. The
+latency is three cycles of ``clk`` in every copy, whatever the traffic, and
+the three registers have no reset. A beat that enters the row in cycle ``c``
+reaches the fourth copy's west edge in cycle ``c + 9`` and leaves it in cycle
+``c + 12``. In route-6 the pass-through check traced all 152 bits of the bus
+through exactly three flops each. The ``fill_out_*`` pins of the east-most
+copy are not used and may be left unconnected.
 
-The supply pins are the M9 straps of the block's M7 to M9 mesh. Signals use
-M1 to M7. The block's static IR-drop limit of 2% per rail is measured from
-its supply pins, so the drop of the SoC grid above it adds to this and
-must be budgeted at the SoC level.
+The pass-through registers power up unknown. ``fill_out_valid`` of the
+east-most copy is known 12 cycles after ``fill_in_valid`` of the west-most copy
+has been low.
+
+Each side of a boundary is timed with 350 ps of external delay, counted from
+the mean clock arrival at the copy's registers. A path between two copies is
+the sum of one output side and one input side, at most 700 ps, which leaves
+about 300 ps of the cycle for the difference in clock arrival between
+neighbours. Because every copy is the same layout, that difference is the
+skew between the SoC's taps of the two copies, plus the spread of latency
+among the fill port registers inside one copy. The specification limits that
+spread to 20 ps. In route-6 the fill port registers were clocked between
+437.8 and 464.3 ps at SS, a spread of 26.5 ps, which misses the limit.
 
 
-Scan
-====
+Clock
+=====
 
-The 20 scan pins sit on the south edge beside the resets. Chains 0 to 7
-shift on ``clk`` under ``scan_en``, which also opens the clock gates, and
-chain 8 shifts on the ring clock under ``scan_en_ring``. Each enable is
-timed with 450 ps of input delay against the clock of its own chains, so the
-SoC drives ``scan_en`` against each copy's ``clk`` and ``scan_en_ring``
-against its ``ring_clk_in``. Both must be low in functional operation. If the
-SoC drives both from one test enable, its own shift constraints must time that
-enable to both clocks.
+``clk`` enters on M5 at the west end of the south edge, where the SoC clock
+spine taps each copy. A buffered trunk runs from the pin to the die centre and
+the tree hangs from it, so the SoC sees one clock pin with a fixed insertion
+delay behind it. ``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in
+``shift``.
+
+The Liberty models carry the insertion delay of each clock as minimum and
+maximum clock tree path arcs on its pin. In the route-6 models (rising edge,
+ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20
+
+   * - pin
+     - corner
+     - earliest sink
+     - latest sink
+   * - ``clk``
+     - SS
+     - 267.1 (estimate)
+     - 471.1
+   * - ``clk``
+     - TT
+     - 213.6
+     - 371.7
+   * - ``clk``
+     - FF
+     - 183.5 (estimate)
+     - 317.9
+   * - ``ring_clk_in``
+     - SS
+     - 173.7
+     - 214.9
+   * - ``ring_clk_in``
+     - TT
+     - 129.3
+     - 163.3
+   * - ``ring_clk_in``
+     - FF
+     - 105.2
+     - 136.8
+
+The earliest ``clk`` sinks are the bank clock pins (bank 2 at 279.6 ps in the
+route-6 clock tree check at SS), whose load comes from the typical-only
+macro model, so the earliest figures at SS and FF are estimates. The tree misses
+its limits in route-6 (insertion 486.7 ps against 350 ps, register skew
+91.8 ps against 80 ps), and it is rebuilt for the next outline, so all of
+these figures will change. The models of the run that is handed over are the
+ones to use.
 
 
-Ring addressing
-===============
+Configuration ring
+==================
+
+The ring master drives ``ring_clk_in``, ``ring_in_valid`` and
+``ring_in_data`` of the west-most copy and receives ``ring_clk_out``,
+``ring_out_valid`` and ``ring_out_data`` of the east-most copy, where read
+data comes back. ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``.
+
+Each copy forwards its ring clock. ``ring_clk_out`` is ``ring_clk_in``
+through buffers, with no gate and no reset, so it runs whenever
+``ring_clk_in`` runs. The models carry it as a combinational arc from
+``ring_clk_in`` (route-6 SS model, 186.0 ps at 23.04 fF, about one
+neighbour's ``ring_clk_in`` pin). Input is captured on the rising edge of
+``ring_clk`` at the west edge, and ``ring_out_*`` is launched on the falling
+edge at the east edge. The next copy therefore sees its data change half a
+period away from its own capture edge, and hold across the boundary does not
+depend on the ring clock insertion of either copy. Both sides are timed with
+4 ns of external delay at the pins, and each copy delays the ring by one
+ring clock, four in the row.
+
+``ring_rst_n`` returns the registers of one copy to their defaults and holds
+its ``ring_out_valid`` low. After release the copy forwards nothing until it
+has seen ``ring_in_valid`` low, so while one copy is in ring reset the copies
+east of it receive no frames, and a frame cut by the reset is dropped by
+every copy after it.
 
 The copies are addressed by position. A frame with hop count ``h`` is executed
 by copy ``h``, counting the west-most copy as 0, and a frame with the
@@ -88,89 +216,221 @@ broadcast flag set is executed by all four. In normal use the SoC:
 - reads STATUS of each copy to see whether a command was dropped.
 
 
-Volume start
-============
+Resets
+======
 
-All four copies must start together, with one broadcast volume start. The
-SoC first waits until STATUS bit 0 is low in all four copies, and only then
-until the memory controller reports no request outstanding. The order
-matters: a copy stays busy while a request of its volume waits at
+Both resets are active low and asynchronous at the pins, and each passes
+through a two-flop synchronizer in its own domain. Each must be held low for
+at least three cycles of its own clock, which is 3 ns for ``rst_n`` at
+1.0 GHz and 30 ns for ``ring_rst_n``. The logic has no power-on reset, so both
+must be applied after power-up. The fill pass-through needs neither.
+
+- ``rst_n`` clears the core of one copy. The pass-through goes on forwarding,
+  so the other copies keep their fills. ``req_valid`` and ``vox_valid`` drop
+  even in mid-transfer, so a request or voxel beat that was waiting is
+  withdrawn.
+- ``ring_rst_n`` clears the ring side of one copy, as described under
+  Configuration ring. A running volume continues on the configuration that the
+  core took at its start.
+
+Each copy may be reset alone. The cycle-level rules of both resets are in the
+interface document, section Resets.
+
+
+Volumes and the weight table
+============================
+
+All four copies must start together, with one broadcast volume start. Before
+it, the SoC checks that the previous volume has finished in this order:
+
+1. Every copy has sent its last voxel.
+2. STATUS of every copy reads bit 0 (core busy) and bit 3 (core command in
+   flight) low. Bit 3 covers the few ring clocks after a start in which bit 0
+   has not yet risen.
+3. The memory controller reports no request outstanding.
+4. If the new slot differs from the last one but has the same ``slot[0]``,
+   the fill bus has been clean for 12 cycles after the last beat that entered
+   the row, three cycles for each copy.
+
+The order matters. A copy stays busy while a request of its volume waits at
 ``req_valid``, even when another copy's delivery has already filled the
 block, and the controller does not count a request that it has not accepted.
-A start is dropped by a copy that is still busy or in reset, and STATUS bit 2
-records it. A table write is dropped in the same way by a busy copy, so the
-weight table must be loaded while all copies are idle.
+Checking the controller first could miss that request, whose delivery would
+then arrive during the next volume.
 
 Only ``slot[0]`` is carried in the fill tag, and it keeps a late beat of the
-previous volume from matching a new miss. A start for a new slot must
-therefore change ``slot[0]``, so consecutive volumes alternate between even
-and odd slots, and no beat may arrive two volume starts late, which the wait
-for the memory controller ensures. Where a new slot keeps ``slot[0]``, the
-start must also wait until the fill bus is clean, three cycles per copy after
-the last beat, so that no beat of the previous volume is left to match.
+previous volume from matching a new miss. Consecutive volumes should
+therefore alternate between even and odd slots. Step 3 ensures that no beat
+arrives two volume starts late, and step 4 that no beat of the previous slot
+is left on the bus when ``slot[0]`` does not change. A start that renders the
+same slot again keeps the tag store.
 
-A start that renders the same slot again keeps the tag store, and the resident
-workload uses it.
+A start that reaches a busy copy, or one in reset, is dropped by that copy and
+sets its STATUS bit 2. The SoC reads STATUS of every copy after a start and
+clears bit 2 by writing STATUS with bit 2 set.
+
+The weight table is loaded only while all four copies are idle (steps 1 and 2
+above), by 128 broadcast table write frames. A copy that is busy drops a
+table write whole and sets STATUS bit 2, so the table stays fixed for the
+whole of a volume. A table write holds the copy's command handshake for a few
+ring clocks, and a core command or register write that reaches the copy in
+that time is dropped too. The testbench leaves three idle ring cycles between
+table frames and finds none dropped. After a load, the SoC reads STATUS bit 2
+of every copy.
+
+
+Memory controller
+=================
+
+The memory controller takes requests from the ``req_*`` port of each copy
+and answers each accepted request with all eight beats of the block, sent on
+the fill bus after the request was accepted. It may answer several requests
+for one block with a single delivery only if all of them were accepted before
+the first beat of that delivery was sent. Beats may come in any order and may
+interleave with other blocks. A copy requests a block once for each miss and
+never repeats or withdraws a request except when it is reset, so every
+accepted request must be answered. Each side of the ``req_*`` port is timed
+with 500 ps of external delay, and each side of the ``vox_*`` port with
+450 ps.
+
+
+Scan
+====
+
+The 20 scan pins sit on the south edge beside the resets. Flops are swapped
+for scan flops after the floorplan and stitched into nine chains after global
+placement (``flow/scan_stitch.tcl``). Chains 0 to 7 take the ``clk`` flops in
+eight slices of equal count from west to east, and chain 8 takes the ring
+flops. The lengths are set by the flop count of the netlist, and the order
+within each chain by placement, so each run writes its chains to
+``scan_chains.txt`` beside its databases. In route-6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 14 20
+
+   * - chain
+     - clock
+     - enable
+     - length
+     - ``scan_out``
+   * - 0, 2, 4, 6
+     - ``clk``
+     - ``scan_en``
+     - 1,548
+     - true
+   * - 1, 3, 5, 7
+     - ``clk``
+     - ``scan_en``
+     - 1,549
+     - inverted
+   * - 8
+     - ``ring_clk``
+     - ``scan_en_ring``
+     - 496
+     - true
+
+The scan flops have only an inverting output, so a chain of odd length
+returns its input inverted. Chain 8 begins with the nine ring output flops,
+which capture on the falling edge. The four reset synchronizer flops are in no
+chain. In route-6 the scan flush simulation shifted through all nine chains
+(12,884 flops) on the final netlist with no wrong bit.
+
+All chains shift at 100 MHz in mode ``shift``. ``scan_en`` also opens the
+clock gates. Each enable, scan input and scan output is timed with 450 ps of
+external delay against the clock of its own chains, so the SoC drives
+``scan_en`` against each copy's ``clk`` and ``scan_en_ring`` against its
+``ring_clk_in``. Both must be low in functional operation. If the SoC drives
+both from one test enable, its own shift constraints must time that enable to
+both clocks.
+
+
+Power
+=====
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
+(``flow/pdn.tcl``), which runs in a mesh of M7, M8 and M9 over M5 and M6
+straps and M1 and M2 rails. The M9 straps run north to south across the core,
+VDD and VSS in turn, and the SoC grid connects to them. The block has no
+supply ring. Signals use M1 to M7. In route-6 each net had nine M9 straps,
+1.6 um wide at a pitch of 21.6 um, from y = 2.151 to 143.109 um. The next run
+changes the M7, M8 and M9 straps, and its LEF gives their positions.
+
+The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is measured from
+the block's M9 supply pins. The drops of the levels add, so this 2% is the
+block's share of the SoC's budget, and the SoC grid's drop to the M9 pins must
+fit in what remains. The analysis takes the specification's 4 mW for each
+bank and 2 mW for the weight table, not figures from the macro models. In
+route-6 the drop was 1.78% on VDD and 2.41% on VSS, which misses the limit.
 
 
 Hand-off views
 ==============
 
 ``make views`` writes the views below into ``build/views`` from the routed
-database (``6_final.odb`` and ``6_final.gds`` of the flow). Each corner's
-model and SPEF come from an OpenROAD session of their own, with only that
-corner's libraries loaded and the parasitics extracted in that session.
+database (``6_final.odb`` and ``6_final.gds`` of the flow), together with
+``source.txt``, which names the database, its checksum and the commit of the
+scripts. The views of route-6 come from commit 8df3b9b, with extracted
+parasitics and propagated clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 56 20
+   :widths: 24 76
 
    * - file
-     - contents
-     - state
+     - contents and how it is built
    * - ``dsc.gds``
-     - full layout of ``dsc``, the flow's final GDS
-     - route-4
+     - full layout, a copy of the flow's final GDS
    * - ``dsc.lef``
-     - abstract: outline, pins and obstructions
-     - route-4
+     - abstract written by ``write_abstract_lef`` from the final database:
+       outline, signal pins on their layers (M4 and M6 west and east, M5 north
+       and south), ``VDD`` and ``VSS`` on their M9 straps, and obstructions.
+       In route-6 the obstructions cover M1 to M9 (on M8 and M9 they are the
+       supply mesh) and the Vt implant layers
    * - ``dsc_ss.lib``, ``dsc_tt.lib``, ``dsc_ff.lib``
-     - timing models of the ``func`` mode
-     - route-4
+     - timing models of mode ``func``, each written by ``write_timing_model``
+       in an OpenROAD session of its own, with only that corner's standard
+       cell libraries and the macros' typical ones loaded, from the ``func``
+       constraints without ``set_driving_cell`` and with that corner's
+       extracted parasitics
    * - ``dsc_ss_early.lib`` and so on
      - the same models with early clock-to-output arcs, for hold
-     - route-4
    * - ``dsc.pins``
      - edge, order, layer and offset of every signal pin
-     - route-4
    * - ``dsc.v``
-     - netlist, without taps, fillers and decaps
-     - route-4
+     - netlist of the final database, without taps, fillers and decaps
    * - ``dsc_ss.spef`` and so on
-     - parasitics of each corner
-     - route-4
+     - parasitics extracted in each corner's session
    * - ``dsc_func.sdc``, ``dsc_shift.sdc``
-     - constraints of both modes, written back by the timer at SS
-     - route-4
+     - constraints of both modes, read on the final database at SS with its
+       parasitics and propagated clocks, and written back by the timer
+
+The netlist is that of the last routed database. Route-6 ended ``SIGNOFF
+OPEN``, so the netlist handed over from it is not a signed-off one.
 
 A top reads a model and its early copy together, for example
 ``read_liberty -max dsc_ss.lib`` and ``read_liberty -min dsc_ss_early.lib``.
 Every clock-to-output arc of the model carries the late arrival, and the early
 copy carries the early one, so that hold across a boundary is not read
-optimistically. Check arcs are the same in both.
+optimistically. Check arcs are the same in both. With several corners loaded
+in one session, ``write_timing_model`` gives every model the slow
+clock-to-output arcs, which is why each corner has a session of its own.
 
 The models are written without driving cells, because a driving cell on the
 clock port would be counted into every arc. Each west input that has an east
 twin is instead given the transition that its twin shows when it drives that
-input, as in a row of copies. ``ring_clk_out`` has a combinational arc from
-``ring_clk_in``, so the ring clock passes through a model at the top as it
-does through the copy. Its delays are timed again in each corner session, at
-every load that a neighbour can put on the port, because the table that
-``write_timing_model`` writes falls behind the copy's own timing as the load
-grows (5 ps at a neighbour's pin at SS, 24 ps at 92 fF). Each input carries a
-rise and fall capacitance range, from its wire and the smallest and largest
-capacitance of its pins, so that early analysis at the top takes the
-smallest, as flat timing does.
+input, as in a row of copies. The ``ring_clk_out`` arc is timed again in each
+corner session at every load that a neighbour can put on the port, because
+the table that ``write_timing_model`` writes falls behind the copy's own
+timing as the load grows. Each input carries a rise and fall capacitance
+range, from its wire and the smallest and largest capacitance of its pins, so
+that early analysis at the top takes the smallest, as flat timing does. There
+is no model of mode ``shift``.
+
+The port delays in the two SDC files refer to a register clock pin that the
+timer chose as the mean clock arrival of the layout, so the files hold only
+standard commands. They keep the driving cells and loads of the block's own
+constraints.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The bank and weight table macros have typical-only Liberty, which
@@ -199,16 +459,9 @@ between the copies are top nets, which ``read_spef -path`` leaves without
 parasitics, so the flat case gets them from both copies' port nets, joined
 where the pins meet, in the units of the block's SPEF.
 
-The comparison has been run on the placed database, with placement
-parasitics and ideal clocks, and every boundary path agreed within 1.0 ps
-(run record "Two-instance model comparison on the placed database"). With a
-trial clock tree on the same placement the fill bus still agreed within
-1 ps, but the ring rows were about 70 ps apart, because the forwarded ring
-clock crosses the boundary on about 34 fF of wire behind one BUFx2.
-
-On the routed database of route-4, with the forwarded clock timed again and
-the input capacitance ranges in the models, every boundary path agrees within
-1.7 ps at each corner (run record "Two-instance comparison on the routed
-database"). The ring rows still rest on the forwarded clock's single BUFx2
-behind about 2.6 kOhm of wire, and a buffer at each of the two pins would make
-them far less sensitive to the model.
+On route-6 the comparison fails at one pin. Every boundary pin agrees within
+5 ps except ``u1/fill_in_data[12]``, where the models and the flat pair
+differ by 5.8 to 8.8 ps at the three corners, and the ring rows agree within
+1.8 ps (run record "Clean build route-6"). The cause is not yet traced. On
+route-4 every boundary path agreed within 1.7 ps (run record "Two-instance
+comparison on the routed database").
