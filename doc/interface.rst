@@ -17,10 +17,12 @@ block specification, section Function.
 Ports
 =====
 
-Input and output delays are measured against ``clk`` at the SoC, except on the
-ring, where they are measured against the ring clock at the macro pin. All
-ports are loaded with 5 fF, and inputs are driven by a ``BUFx2_ASAP7_75t_R``
-in timing.
+Input and output delays of the ports on ``clk`` are counted from the mean
+clock arrival at the copy's registers, so the far side is taken to be clocked
+like this copy. Those of ``scan_en_ring``, ``scan_in[8]`` and ``scan_out[8]``
+are counted the same way on ``ring_clk``, and those of the other ring ports
+from the ring clock at the pin. All ports are loaded with 5 fF, and inputs
+are driven by a ``BUFx2_ASAP7_75t_R`` in timing.
 
 .. list-table::
    :header-rows: 1
@@ -43,13 +45,13 @@ in timing.
      - 1
      - asynchronous
      - south, west end
-     -
+     - 1.0 ns to its synchronizer
    * - ``ring_rst_n``
      - in
      - 1
      - asynchronous
      - south, west end
-     -
+     - 1.0 ns to its synchronizer
    * - ``fill_in_valid``
      - in
      - 1
@@ -210,9 +212,12 @@ the chains are stitched after placement. While both enables are high, every
 scan flop takes its scan input and every clock gate is open. The ASAP7 scan
 flops have only an inverting output, so a bit driven on ``scan_in[i]``
 appears on ``scan_out[i]`` after ``L`` active edges, where ``L`` is the chain
-length, and inverted when ``L`` is odd. The lengths follow the placement and
-are read from the stitch report (``scan_chains.txt``), which gives the length
-and polarity of each chain.
+length, and inverted when ``L`` is odd. Chains 0 to 7 share the ``clk``
+flops in slices of equal count, so their lengths follow from the flop count,
+and the order of the flops in each chain follows the placement. In chain 8
+the first nine flops capture on the falling edge of ``ring_clk`` and the rest
+on the rising edge. The stitch report (``scan_chains.txt``) of each layout
+gives the length, polarity and order of every chain.
 
 
 Fill bus
@@ -335,9 +340,10 @@ Clocking
 ``ring_in_valid`` and ``ring_in_data`` are captured on the rising edge of the
 ring clock at the west edge. ``ring_out_valid`` and ``ring_out_data`` are
 launched on the falling edge at the east edge, and ``ring_clk_out`` is
-``ring_clk_in`` forwarded through a buffer. A byte that one copy captures on
-rising edge ``t`` is captured by the next copy on rising edge ``t + 1``, so
-each copy delays the ring by one ring clock.
+``ring_clk_in`` forwarded through buffers, with no gate and no reset. A byte
+that one copy captures on rising edge ``t`` is captured by the next copy on
+rising edge ``t + 1``, so each copy delays the ring by one ring clock.
+``ring_out_data`` is meaningful only while ``ring_out_valid`` is high.
 
 Frames
 ------
@@ -559,9 +565,16 @@ a volume start is performed, and the volume runs on that copy.
 
 STATUS bits 0 and 1 are synchronized from the core, so they follow the core
 with a delay of two to three ring clocks. Bit 1 is high while the core is in
-reset and for a few cycles after, until the core can take a command, and it
-also reads high for two ring clocks after ``ring_rst_n``. Bit 2 is set
-whenever a command is dropped as described under Conflicts and ordering.
+reset and for a few cycles after, until the core can take a command. Bits 1
+and 3 also read high for two ring clocks after ``ring_rst_n``. Bit 2 is set
+whenever a command is dropped as described under Conflicts and ordering. A
+read of STATUS returns the bits as they stand when byte 2 of the frame passes.
+
+Bit 0 rises a few ring clocks after a volume start has been taken, and bit 3
+stays high until after it has risen, so a volume has finished when a read
+returns both bits low after the last voxel. The order in which the SoC checks
+this against the memory controller is given in the Sabzevar-DSC integration
+notes, section Volumes and the weight table.
 
 Core commands
 -------------
@@ -642,6 +655,11 @@ Conflicts and ordering
      - Dropped whole, and STATUS bit 2 is set. The table keeps every row, so
        the running volume and the next one see the table as it stood at the
        start of the running volume.
+   * - any frame that this copy does not execute (``hop`` not 0 and
+       ``bcast`` 0)
+     - Forwarded with ``hop`` decremented, whatever the state of the core
+       and of a command in flight. It is never dropped and never sets STATUS
+       bit 2.
    * - two frames back to back
      - Executed in order. A frame with no gap after the previous one is part
        of it and is ignored.
@@ -677,7 +695,8 @@ transfer is the third. A pin edge close to a clock edge can add one cycle to
 either. A reset must be held low for at least three cycles of its own clock
 (3 ns for ``rst_n``, three ``ring_clk`` periods for ``ring_rst_n``), and a
 shorter pulse may be missed. No port accepts a transfer while the logic behind
-it is in reset.
+it is in reset. The logic has no power-on reset, so both resets must be
+applied after power-up, and the pass-through needs neither.
 
 ``rst_n`` alone
    The walker, tag store, miss registers, request queue, filter pipeline and
