@@ -265,8 +265,8 @@ arrives two volume starts late, and step 4 that no beat of the previous slot
 is left on the bus when ``slot[0]`` does not change. A start that renders the
 same slot again keeps the tag store.
 
-A start that reaches a busy copy, or one in reset, is dropped by that copy and
-sets its STATUS bit 2. The SoC reads STATUS of every copy after a start and
+A start that reaches a copy that is busy, in reset or still handling another
+command is dropped by that copy and sets its STATUS bit 2. The SoC reads STATUS of every copy after a start and
 clears bit 2 by writing STATUS with bit 2 set.
 
 The weight table is loaded only while all four copies are idle (steps 1 and 2
