@@ -384,9 +384,11 @@ parasitics and propagated clocks.
    * - ``dsc.lef``
      - abstract written by ``write_abstract_lef`` from the final database:
        outline, signal pins on their layers (M4 and M6 west and east, M5 north
-       and south), ``VDD`` and ``VSS`` on their M9 straps, and obstructions.
-       In route-6 the obstructions cover M1 to M9 (on M8 and M9 they are the
-       supply mesh) and the Vt implant layers
+       and south), ``VDD`` and ``VSS`` on their M9 straps, and obstructions
+       on the signal layers M1 to M7. The writer also obstructs M8, M9 and the
+       Vt implants, and ``scripts/views_block.tcl`` drops those, so that the
+       M9 supply pins stay reachable. M8 holds the block's own straps and
+       must carry no SoC wiring over the block
    * - ``dsc_ss.lib``, ``dsc_tt.lib``, ``dsc_ff.lib``
      - timing models of mode ``func``, each written by ``write_timing_model``
        in an OpenROAD session of its own, with only that corner's standard

@@ -6,6 +6,31 @@ set block [ord::get_db_block]
 # ABSTRACT AND NETLIST
 # Taps, fillers and decaps have no Liberty view and no logic, so the netlist leaves them out.
 write_abstract_lef $out_dir/dsc.lef
+
+# The writer obstructs every layer, the implants and M9 over the supply pins included. Obstructions stay on
+# the signal layers M1 to M7 alone, so that the SoC reaches the M9 supply pins and M8 stays power-only.
+set handle [open $out_dir/dsc.lef]
+set lines [split [read $handle] \n]
+close $handle
+set kept {}
+set in_obstruction 0
+set keep_layer 1
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+        set keep_layer 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set keep_layer [regexp {^M[1-7]$} $layer]
+    }
+    if {!$in_obstruction || $keep_layer} {
+        lappend kept $line
+    }
+}
+set handle [open $out_dir/dsc.lef w]
+puts -nonewline $handle [join $kept \n]
+close $handle
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
