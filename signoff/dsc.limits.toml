@@ -107,3 +107,10 @@ max = 16
 figure = "resident_lane_cycles_per_voxel"   # one voxel every 64/N cycles with blocks resident
 value = "bench_resident_cycles_per_voxel * bench_range_lanes"
 max = 64.0
+
+# The outline at RTL freeze: a 1.4:1 rectangle at 54% starting utilization of the frozen netlist, about
+# 206.4 x 147.4 um (30,430 um2). The band is one point of utilization either side.
+[[goal]]
+figure = "die_area_um2"
+min = 29900.0
+max = 30950.0
