@@ -513,6 +513,11 @@ module dsc_tb;
     $display("FIGURE resident_end_ns %0.1f", voxels.beat_time[last]);
     $display("resident rate %0.3f cycles a voxel over bricks 2 to %0d, %0.2f lane cycles", rate, case_bricks - 2,
              rate * range_lanes);
+
+    // one voxel every 64/N cycles with every block resident
+    if (voxels.beat_cycle[last] - voxels.beat_cycle[first] > longint'(4 * (last - first) * 64 / range_lanes)) begin
+      fail($sformatf("resident rate %0.3f cycles a voxel, more than 64/N = %0d", rate, 64 / range_lanes));
+    end
   endtask
 
   task automatic run_cold();
@@ -1309,7 +1314,9 @@ module dsc_tb;
       default: fail("unknown test");
     endcase
     $display("%0d voxel beats checked, %0d fill beats passed through", voxels.total_beats, pass_beats);
-    $display("BENCH PASS");
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
     $finish;
   end
 
