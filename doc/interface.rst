@@ -313,7 +313,9 @@ A beat carries four 16-bit unsigned voxels. ``vox_data[16*q+15:16*q]`` of the
 beat ``w`` of a volume is voxel ``4*w + q`` in output order, for ``q`` = 0 to 3.
 The stream follows valid/ready. ``vox_data`` comes straight from flops, and
 ``vox_valid`` from a flop gated by the core reset. Both hold until the
-transfer, except when ``rst_n`` drops ``vox_valid``.
+transfer, except when ``rst_n`` drops ``vox_valid``. ``vox_data`` is
+meaningful only while ``vox_valid`` is high, and it can change in any other
+cycle, during ``rst_n`` too.
 
 Output order is the walk order of the bricks and, within a brick, the voxel
 index ``v[5:0] = {k[1], j[1], i[1], k[0], j[0], i[0]}`` ascending, where

@@ -1099,16 +1099,58 @@ The workload run prints ``FIGURE range_lanes N`` and
 unsplit bricks in steady state with every block resident, and the apex run
 prints ``FIGURE apex_cycles_per_voxel X``.
 
-Mutants run on every landing. Four survive, and none shows a fault that a
-port can see:
+The workload run fails when the resident figure is above 64/N cycles a
+voxel.
 
-- A clock gate enable of the filter held on. The extra loads are never used,
-  and the equivalence proof that would settle it did not finish.
-- Two mutants of the prefetcher in which a unit waits on every busy miss
-  register, not only its own. They only slow a cold volume, because output
-  stays in order, and the specification states no cold throughput.
-- The gather unit reads the busy flag of the wrong line. No reachable state
-  was found in which this matters, but the proof did not finish.
+Mutants
+-------
+
+Mutants run on every landing with the bench and coverage (``make function``).
+With the sign-off command's default draw, the bench catches 29 of the 30
+mutants drawn over all modules and 18 of the 20 drawn in control logic. The
+gather mutant that checked the busy flag of the wrong footprint line was the
+fourth survivor. It slowed the resident figure to 18 cycles a voxel, and the
+rate check of the workload run now catches it.
+
+The three survivors below change no port value that the interface document
+defines. Each was run with the ten bench runs and with a second seed of six
+of them, and every port was compared cycle by cycle with the unmutated RTL
+(run record "Mutant survivors"). The sign-off command's own proof did not
+settle any of them, and no formal proof of ours covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - mutant
+     - change
+     - why no defined port value changes
+   * - 7
+     - ``rtl/dsc_elevation.sv``, ``!rst_n`` removed from the enable of
+       ``u_high_gate``
+     - The high half of the elevation sum is not clocked during ``rst_n``.
+       Those registers have no reset and every voxel starts its sum afresh,
+       so only the values that the output queue shifts in during the reset
+       change. They reach ``vox_data`` only while ``vox_valid`` is low
+       (16,642 cycles of the ``core_reset`` run, none with ``vox_valid``
+       high).
+   * - 93
+     - ``rtl/dsc_prefetch.sv``, ``index_match`` taken as every busy miss
+       register
+     - A unit that hits a pending entry also waits on every other open miss
+       register. Each open register is waited on by that unit or an older
+       one, and the gather takes units in order, so the older unit already
+       holds the voxels back until the register completes. The traces are
+       identical.
+   * - 97
+     - ``rtl/dsc_prefetch.sv``, ``look_hit && look_pending`` taken as true
+       in the update of the waiting masks
+     - A unit is also added to the register of its index when it stalls on a
+       pinned entry, or while no lookup is valid. A stalled unit cannot end
+       its walk before the older unit that pinned the entry retires, which
+       is after the register completes. With no lookup valid, the unit
+       looked up last is the youngest, so the register's own waiting units
+       are older. The traces are identical.
 
 Scan and reset checks
 ---------------------

@@ -92,6 +92,9 @@ Closed:
 - Reference model and vectors; protocol models of the fill messages and the lookup pipeline.
 - Full RTL at N = 4, frozen at 4374e7f. The ten bench runs pass, coverage is 99.6% of lines and 99.3% of
   branches, and mutants pass their bars; the bench passes on the synthesized and the final netlists.
+  Three mutants survive (a reset term of a filter clock gate enable, and two extra waits in the prefetcher).
+  Over the bench runs, a cycle-by-cycle comparison of the ports finds none of them changing a port value that
+  the interface defines (run record "Mutant survivors"), and the specification gives the reason for each.
 - Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, clock tree with our
   own trunk, SRAM taps and leaf balance, global and detailed routing with no violation, the ECO stage, GDS.
 - `make -k signoff` from a clean checkout through GDS, signoff, the own checks, the views and the two-instance
@@ -114,5 +117,3 @@ Open (each is a row in signoff/pending):
 - Clock tree: insertion 486.7 ps (350), register skew 91.8 ps (80) and fill port registers 26.5 ps apart (20).
 - Two-instance comparison: at one boundary pin, u1/fill_in_data[12], the Liberty models and the flat extracted
   pair differ by 5.8 to 8.8 ps (limit 5). The cause is not yet traced.
-- Four mutants survive (a clock gate enable held on, two extra waits in the prefetcher, one busy flag in the
-  gather unit); the verification section of the specification gives the reason for each.
