@@ -2,14 +2,14 @@
 Sabzevar-DSC design review
 ==========================
 
-Before design work the plan was reviewed by engineers who had no part in it
-and who worked only from the requirements and the plan. They worked concrete
-cases through it, recomputed its budgets and reported only faults that they
-could show with a failing case. The plan was fixed for all the findings below.
-Later changes to the architecture get the same review and add rows here. A
-test named in the last column exists in the project unless it is marked
-planned. The ten bench runs pass on the integrated RTL, and neither Murphi
-model finds a counterexample.
+Before design work the plan was reviewed apart from its writing, from the
+requirements and the plan alone. Concrete cases were worked through it and
+its budgets recomputed, and only faults that could be shown with a failing
+case were reported. Each finding below gives its failing case, and the plan
+was fixed for all of them. Later changes to the architecture get the same
+review and add rows here. Every test named in the last column exists in
+the project. The ten bench runs pass on the integrated RTL, and neither
+Murphi model finds a counterexample.
 
 These cases were worked and held:
 
@@ -47,8 +47,11 @@ These cases were worked and held:
      - serious
      - The synchronized reset is ORed into every clock gate enable.
      - bench runs ``core_reset`` and ``ring_reset``, each reset in
-       mid-traffic followed by lookups on the same indices, and the four-state
-       reset check (planned)
+       mid-traffic followed by lookups on the same indices. With the reset
+       term taken out of the tag entry gate enables, ``core_reset`` hangs on
+       its first volume after the reset. The four-state reset check
+       (``make reset-check``) passes on the RTL but does not see that fault,
+       because the tag entries reach no output while the copy is idle.
    * - R3
      - The fill tag had no slot and a volume start did not invalidate. A late
        or foreign delivery for the previous slot completed a new miss, and a
@@ -104,8 +107,10 @@ These cases were worked and held:
        ring clock insertion at FF, so hold failed between copies.
      - serious
      - ``ring_out_*`` is launched on the falling edge at the east edge.
-     - two-instance flat timing at FF (worst ring hold 5,250 ps on route-4), and
-       sign-off hold at the ring ports (planned)
+     - two-instance flat timing at FF (worst ring hold 5,250 ps on route-4),
+       and sign-off hold at the ring ports on route-6 (signoff slack, both
+       modes), worst at FF: +5,161 ps at ``ring_out_data[1]`` and +27.7 ps
+       from ``ring_in_valid``
    * - R9
      - Split units need up to 18 lookups against 4 cycles of filtering at
        N = 16, so the resident rate cannot hold near the apex.
@@ -151,7 +156,10 @@ These cases were worked and held:
      - ``scan_en`` is a timed input in ``shift`` and is held low only in
        ``func``.
      - mode ``shift`` in sign-off timing, with ``scan_en`` timed by the
-       mode's constraints (planned)
+       mode's constraints. On route-6 (signoff slack) it times 39,978 hold
+       endpoints against 26,764 in ``func``, setup passes at every corner,
+       and hold misses only at FF, by 0.3 ps at one scan input, which
+       signoff/pending lists.
 
 
 Second review
