@@ -56,9 +56,10 @@ RTL's trace of the same run.
 
 Mutant 100 checks the busy flag of footprint line ``l`` xor 2. Lines 0 and 1
 of a voxel then wait for lines 2 and 3 of the voxel two earlier, and lines 2
-and 3 wait until the range stage has read its own lines 0 and 1. The resident figure rose from 16.000 to 18.000 cycles a
-voxel. The bench printed the figure but did not check it, so the workload
-run now fails above 64/N cycles a voxel. On the mutant it reports:
+and 3 wait until the range stage has read its own lines 0 and 1. The
+resident figure rose from 16.000 to 18.000 cycles a voxel. The bench printed
+the figure without checking it. The workload run now fails above 64/N cycles
+a voxel, and on the mutant it reports:
 
 .. code-block:: text
 
@@ -71,8 +72,8 @@ product of every voxel, so the only change is in the values that the output
 queue shifts in while the reset is low, and they reach ``vox_data`` only
 while ``vox_valid`` is low. The interface now says that ``vox_data`` is
 meaningful only while ``vox_valid`` is high. Mutants 93 and 97 add waiting
-units to miss registers that an older unit already waits on, and the gather
-takes units in order, so no voxel moves. The specification gives the full
+units to miss registers that the same or an older unit already waits on.
+The gather takes units in order, and no voxel moves. The specification gives the full
 reasons.
 
 Before and after
