@@ -1113,7 +1113,7 @@ fourth survivor. It slowed the resident figure to 18 cycles a voxel, and the
 rate check of the workload run now catches it.
 
 The three survivors below change no port value that the interface document
-defines. Each was run with the ten bench runs and with a second seed of six
+defines. Each was run with the ten bench runs and with six more seeds of six
 of them, and every port was compared cycle by cycle with the unmutated RTL
 (run record "Mutant survivors"). The sign-off command's own proof did not
 settle any of them, and no formal proof of ours covers them.
@@ -1132,8 +1132,8 @@ settle any of them, and no formal proof of ours covers them.
        Those registers have no reset and every voxel starts its sum afresh,
        so only the values that the output queue shifts in during the reset
        change. They reach ``vox_data`` only while ``vox_valid`` is low
-       (16,642 cycles of the ``core_reset`` run, none with ``vox_valid``
-       high).
+       (about 17,000 cycles of each ``core_reset`` run, none with
+       ``vox_valid`` high).
    * - 93
      - ``rtl/dsc_prefetch.sv``, ``index_match`` taken as every busy miss
        register

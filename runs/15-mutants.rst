@@ -24,8 +24,8 @@ To see what each survivor changes at the ports, we built the bench against
 the mutated RTL that the mutants check writes, in which a plusarg chooses the
 mutant, and added a line to a copy of the bench that prints every output
 port and ``vox_ready`` at each ``clk`` edge. That copy is not in the
-repository. Each mutant ran the ten bench runs, and 7, 93 and 97 also seed 21
-of ``cold``, ``collide``, ``volume_change``, ``apex``, ``edges`` and
+repository. Each mutant ran the ten bench runs, and 7, 93 and 97 also seeds
+21 to 26 of ``cold``, ``collide``, ``volume_change``, ``apex``, ``edges`` and
 ``core_reset``. Every trace was compared cycle by cycle with the unmutated
 RTL's trace of the same run.
 
@@ -37,16 +37,16 @@ RTL's trace of the same run.
      - runs whose trace differs
      - what differs
    * - 7
-     - 16
-     - ``core_reset`` with seeds 18 and 21
-     - ``vox_data`` alone, in 16,642 and 16,654 cycles, ``vox_valid`` low
-       in every one
+     - 46
+     - the seven ``core_reset`` runs
+     - ``vox_data`` alone, in 16,632 to 17,806 cycles a run, ``vox_valid``
+       low in every one
    * - 93
-     - 16
+     - 46
      - none
      -
    * - 97
-     - 16
+     - 46
      - none
      -
    * - 100
