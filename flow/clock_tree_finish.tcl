@@ -6,6 +6,55 @@ set ::clock_tree_built 1
 read_sdc $::env(DSC_SDC)
 
 source [file join [file dirname [info script]] clock_trunk.tcl]
+
+# CLOCK GATES
+# Each gate taken off by clock_gates.tcl goes on the net that drives the leaf buffer nearest to it, so that
+# its registers are clocked one gate after that net, as the other registers are one leaf buffer after it.
+# Leaf buffers are the buffers of the clk tree that drive anything but buffers. The tree builder's dummy
+# loads are buffers with no output net and count as neither.
+set leaf_buffers {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set ends 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            set ends 1
+        } elseif {[[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+    set driver [$net getFirstOutput]
+    if {$ends && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lassign [[$driver getInst] getLocation] x y
+        lappend leaf_buffers [list $x $y [[[$driver getInst] findITerm A] getNet]]
+    }
+}
+if {![llength $leaf_buffers]} {
+    error "clock_tree_finish.tcl: no leaf buffer found on the clk tree"
+}
+set gate_taps [dict create]
+foreach name $::clock_gates {
+    set gate [$block findInst $name]
+    lassign [$gate getLocation] gate_x gate_y
+    set best ""
+    foreach leaf $leaf_buffers {
+        lassign $leaf x y net
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set tap $net
+        }
+    }
+    [$gate findITerm CLK] connect $tap
+    dict incr gate_taps [$tap getName]
+}
+puts [format "clock_tree_finish.tcl: %d clock gates hung beside %d leaf buffers on %d nets" \
+    [llength $::clock_gates] [llength $leaf_buffers] [dict size $gate_taps]]
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS

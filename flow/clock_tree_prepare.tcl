@@ -22,3 +22,5 @@ if {[llength $::sram_clock_pins] != 9} {
     error "clock_tree_prepare.tcl: expected nine SRAMs, found [llength $::sram_clock_pins]"
 }
 puts "clock_tree_prepare.tcl: clock pins of [llength $::sram_clock_pins] SRAMs taken off the tree"
+
+source [file join [file dirname [info script]] clock_gates.tcl]

@@ -36,7 +36,7 @@ FLOW_RTL = $(if $(DESIGN_FILES),$(DESIGN_FILES),$(shell python3 -c 'import json;
 SYNTH_SETTINGS = ^export (DESIGN_|PLATFORM|VERILOG_|ADDITIONAL_LIBS|CORNER |ASAP7_USE_VT|SYNTH_|ABC_|ADDER_)
 FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SDC)
 PLACE_INPUTS = flow/config.mk flow/port_fences.tcl flow/scan_stitch.tcl flow/place_supplies.tcl scripts/check_place.tcl
-CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_tree_finish.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_gates.tcl flow/clock_tree_finish.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
     flow/stage_report.tcl
 GRT_INPUTS = flow/global_route_finish.tcl flow/stage_report.tcl
 ECO_INPUTS = flow/eco.tcl flow/net_names.tcl flow/stage_report.tcl

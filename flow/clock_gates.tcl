@@ -1,0 +1,102 @@
+# CLOCK GATES
+# Each gate drives its registers directly from their centre and takes the place of a leaf buffer. Left to
+# the tree builder, the gates formed a tree of their own, with two buffer levels under each gate, and the
+# register tree was delayed by about 80 ps to match it (route-6). Here a gate with more than gate_fanout
+# registers is split into copies that share its enable and test enable, each over one part of its registers,
+# and every gate is sized to its registers. Gate clock pins are then taken off the tree, so that the tree
+# builder sees only registers, and clock_tree_finish.tcl hangs each gate beside its nearest leaf buffer.
+set block [ord::get_db_block]
+set gate_fanout 20
+set gate_sizes {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 14 ICGx4_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L}
+set clock_net [[$block findBTerm clk] getNet]
+
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $x $y]
+}
+
+# Parts are cut along the longer side of their box, in proportion to the number of gates each side gets.
+proc split_sinks {sinks limit} {
+    set count [llength $sinks]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    if {$parts <= 1} {
+        return [list $sinks]
+    }
+    set placed [lmap iterm $sinks {list $iterm {*}[pin_location $iterm]}]
+    set xs [lmap item $placed {lindex $item 1}]
+    set ys [lmap item $placed {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap item [lsort -integer -index $axis $placed] {lindex $item 0}]
+    set first [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
+        [split_sinks [lrange $sorted $first end] $limit]]
+}
+
+proc gate_master {fanout sizes} {
+    foreach {limit name} $sizes {
+        if {$fanout <= $limit} {
+            return [[ord::get_db] findMaster $name]
+        }
+    }
+    return [[ord::get_db] findMaster [lindex $sizes end]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {
+        lappend gates $inst
+    }
+}
+
+set ::clock_gates {}
+set copies 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    if {![llength $sinks]} {
+        error "clock_gates.tcl: [$gate getName] drives no register"
+    }
+    set enable_net [[$gate findITerm ENA] getNet]
+    set test_net [[$gate findITerm SE] getNet]
+    set index 0
+    foreach part [split_sinks $sinks $gate_fanout] {
+        if {$index == 0} {
+            set part_gate $gate
+            set part_net $gated_net
+        } else {
+            set part_gate [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part_$index]
+            set part_net [odb::dbNet_create $block [$gated_net getName]_part_$index]
+            $part_net setSigType CLOCK
+            [$part_gate findITerm ENA] connect $enable_net
+            [$part_gate findITerm SE] connect $test_net
+            [$part_gate findITerm GCLK] connect $part_net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $part_net
+            }
+            incr copies
+        }
+        $part_gate swapMaster [gate_master [llength $part] $gate_sizes]
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $part {
+            lassign [pin_location $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $part_gate setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $part_gate setPlacementStatus PLACED
+        [$part_gate findITerm CLK] disconnect
+        lappend ::clock_gates [$part_gate getName]
+        incr index
+    }
+}
+puts [format "clock_gates.tcl: %d gates split into %d, sized to at most %d registers each, taken off the tree" \
+    [llength $gates] [llength $::clock_gates] $gate_fanout]
