@@ -3,8 +3,9 @@
 # the tree builder, the gates formed a tree of their own, with two buffer levels under each gate, and the
 # register tree was delayed by about 80 ps to match it (route-6). Here a gate with more than gate_fanout
 # registers is split into copies that share its enable and test enable, each over one part of its registers,
-# and every gate is sized to its registers. Gate clock pins are then taken off the tree, so that the tree
-# builder sees only registers, and clock_tree_finish.tcl hangs each gate beside its nearest leaf buffer.
+# and every gate is sized to its registers. For the tree builder, the registers of every gate are put on the
+# clock net itself and the gate's clock pin is taken off, so that the leaf clusters and the branches above
+# them are built for every register. clock_tree_finish.tcl puts the registers back behind their gate.
 set block [ord::get_db_block]
 set gate_fanout 20
 set gate_sizes {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 14 ICGx4_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L}
@@ -94,9 +95,15 @@ foreach gate $gates {
         $part_gate setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
         $part_gate setPlacementStatus PLACED
         [$part_gate findITerm CLK] disconnect
-        lappend ::clock_gates [$part_gate getName]
+        set registers {}
+        foreach iterm $part {
+            lappend registers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+            $iterm disconnect
+            $iterm connect $clock_net
+        }
+        lappend ::clock_gates [list [$part_gate getName] [$part_net getName] $registers]
         incr index
     }
 }
-puts [format "clock_gates.tcl: %d gates split into %d, sized to at most %d registers each, taken off the tree" \
+puts [format "clock_gates.tcl: %d gates split into %d, sized to at most %d registers each, their registers put on the tree" \
     [llength $gates] [llength $::clock_gates] $gate_fanout]

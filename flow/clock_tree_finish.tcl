@@ -7,54 +7,123 @@ read_sdc $::env(DSC_SDC)
 
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
+# Detailed placement legalizes the buffers placed here after repair.
+proc place_off_macros {buffer x y} {
+    set master [$buffer getMaster]
+    lassign [off_macros $x $y [$master getWidth] [$master getHeight] [ord::microns_to_dbu 3.0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # CLOCK GATES
-# Each gate taken off by clock_gates.tcl goes on the net that drives the leaf buffer nearest to it, so that
-# its registers are clocked one gate after that net, as the other registers are one leaf buffer after it.
-# Leaf buffers are the buffers of the clk tree that drive anything but buffers. The tree builder's dummy
-# loads are buffers with no output net and count as neither.
-set leaf_buffers {}
-set pending [list [[$block findBTerm clk] getNet]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set ends 0
+# Each gate goes on the net that drives the leaf buffer of most of its registers, and its registers go back
+# behind it, so that they are clocked one gate after that net as the other registers are one leaf buffer
+# after it. A leaf buffer left with no register is removed with the tree builder's dummy loads beside it
+# (buffers with no output net).
+set emptied [dict create]
+foreach gate_entry $::clock_gates {
+    lassign $gate_entry gate_name net_name registers
+    set gate [$block findInst $gate_name]
+    set gated_net [$block findNet $net_name]
+    set leaf_count [dict create]
+    set iterms {}
+    foreach register $registers {
+        lassign $register inst_name pin_name
+        set iterm [[$block findInst $inst_name] findITerm $pin_name]
+        set leaf_net [$iterm getNet]
+        dict incr leaf_count [$leaf_net getName]
+        lappend iterms $iterm
+    }
+    set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaf_count] 0]
+    set leaf_buffer [[[$block findNet $leaf_name] getFirstOutput] getInst]
+    if {![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        error "clock_tree_finish.tcl: registers of $gate_name are clocked by [$leaf_buffer getName], not a buffer"
+    }
+    [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+    foreach iterm $iterms {
+        dict set emptied [[$iterm getNet] getName] 1
+        $iterm disconnect
+        $iterm connect $gated_net
+    }
+}
+set removed 0
+foreach leaf_name [dict keys $emptied] {
+    set net [$block findNet $leaf_name]
+    set dummies {}
+    set loaded 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            set ends 1
-        } elseif {[[$inst findITerm Y] getNet] ne "NULL"} {
-            lappend pending [[$inst findITerm Y] getNet]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq "NULL"} {
+            lappend dummies $inst
+        } else {
+            set loaded 1
         }
     }
     set driver [$net getFirstOutput]
-    if {$ends && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        lassign [[$driver getInst] getLocation] x y
-        lappend leaf_buffers [list $x $y [[[$driver getInst] findITerm A] getNet]]
+    if {$loaded || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
     }
+    foreach inst [concat $dummies [list [$driver getInst]]] {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    incr removed
 }
-if {![llength $leaf_buffers]} {
-    error "clock_tree_finish.tcl: no leaf buffer found on the clk tree"
-}
-set gate_taps [dict create]
-foreach name $::clock_gates {
-    set gate [$block findInst $name]
-    lassign [$gate getLocation] gate_x gate_y
-    set best ""
-    foreach leaf $leaf_buffers {
-        lassign $leaf x y net
-        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set tap $net
+puts [format "clock_tree_finish.tcl: %d clock gates hung in place of leaf buffers, %d leaf buffers left empty and removed" \
+    [llength $::clock_gates] $removed]
+
+# BRANCHES TO THE GATES
+# A gate's registers lie in more than one leaf cluster as often as not, so that a net above the leaves can
+# end up with gates beside most of its leaf buffers. One such net drove 66 loads and 164 fF, and its gates
+# saw 123 ps of slew and took 110 ps (variant gate2). Each net that drives a gate and more than
+# branch_fanout loads is split by place, with a copy of its driver at the centre of each part.
+set branch_fanout 16
+set split_nets 0
+set branch_copies 0
+foreach gate_entry $::clock_gates {
+    set net [[[$block findInst [lindex $gate_entry 0]] findITerm CLK] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
         }
     }
-    [$gate findITerm CLK] connect $tap
-    dict incr gate_taps [$tap getName]
+    if {[llength $loads] <= $branch_fanout} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set input_net [[$driver findITerm A] getNet]
+    set index 0
+    foreach part [split_sinks $loads $branch_fanout] {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $part {
+            lassign [pin_location $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set part_driver $driver
+        if {$index > 0} {
+            set part_driver [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part_$index]
+            set part_net [odb::dbNet_create $block [$net getName]_part_$index]
+            $part_net setSigType CLOCK
+            [$part_driver findITerm A] connect $input_net
+            [$part_driver findITerm Y] connect $part_net
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $part_net
+            }
+            incr branch_copies
+        }
+        place_off_macros $part_driver [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        incr index
+    }
+    incr split_nets
 }
-puts [format "clock_tree_finish.tcl: %d clock gates hung beside %d leaf buffers on %d nets" \
-    [llength $::clock_gates] [llength $leaf_buffers] [dict size $gate_taps]]
+puts "clock_tree_finish.tcl: $split_nets nets above the gates split with $branch_copies more drivers"
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
@@ -141,15 +210,7 @@ foreach line $sram_report {
 # buffer of its own that drives one wire to a buffer beside the SRAM's clock pin. A single buffer for four
 # banks drove 130 um of wire and 100 fF of pins, and clocked them 80 to 140 ps later than planned (run
 # route-4). One driver for the nine pin buffers drove a shared Steiner tree of 74 fF whose far ends saw
-# 437 ps of slew and 143 ps of wire delay at global route (variant grp). Detailed placement legalizes the
-# buffers after repair.
-proc place_off_macros {buffer x y} {
-    set master [$buffer getMaster]
-    lassign [off_macros $x $y [$master getWidth] [$master getHeight] [ord::microns_to_dbu 3.0]] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-}
-
+# 437 ps of slew and 143 ps of wire delay at global route (variant grp).
 set driver_master [[ord::get_db] findMaster $driver_cell]
 set branch_master [[ord::get_db] findMaster $branch_cell]
 set pin_master [[ord::get_db] findMaster $pin_cell]

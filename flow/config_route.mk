@@ -8,7 +8,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trunk gets its own rule after repair, since repair_timing on a tree built with rules stops (ODB-0445).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                  -repair_clock_nets -apply_ndr none \
                   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export DSC_SRAM_CLOCK_LEAD = 80
 # Global-route parasitics read up to 100 ps worse than the placement estimate that the repair after the
