@@ -815,21 +815,86 @@ weight table, 34 mW of macro power in all.
 Clock structure
 ===============
 
-The clock enters at the southwest corner. A buffered trunk on M6 and M7 with
-a non-default rule runs from the pin to the die centre, about 171 um away,
-and a tree by region hangs from it. The far corner of bank column 3 is about
-180 + 115 = 295 um from the pin, and the banks must be reached within the
-insertion limit of 350 ps with at most 80 ps of skew.
+The clock enters at the southwest corner. A trunk of two ``BUFx24``, one at
+the pin and one halfway, runs on M6 and M7 under a non-default rule (double
+width and spacing) to the root buffer at the centre of the registers, about
+170 um from the pin. A tree by region hangs from the root. The farthest
+registers lie about 150 + 107 = 257 um from the pin.
+
+The tree builder sees every register of ``clk``, gated or not, and clusters
+them by place, up to 30 registers within 60 um under one leaf buffer. Clock
+gates (``dsc_clock_gate`` around the ASAP7 ICG, with the test enable on
+``scan_en``) cover the tag store entries, the footprint buffer, the gather
+lines and idle filter stages. Each gate drives its registers directly from
+their centre:
+
+- A gate with more than 20 registers is split into copies that share its
+  enable and test enable, each over a compact part of its registers (330
+  gates become 507).
+- Each gate is sized to its registers: ``ICGx2`` up to 4, ``ICGx3`` up to 8,
+  ``ICGx4`` up to 14 and ``ICGx5`` up to 20.
+- A gate hangs on the net that drives the leaf buffer of most of its
+  registers and takes the place of a leaf buffer for them. A leaf buffer
+  left with no register is removed.
+- A branch net left with more than 16 loads is split by place, with a copy
+  of its driver at the centre of each part.
+
+There is no buffer level under a gate, and the tree builder builds no tree of
+its own for the gates, which it balanced against the registers with about
+80 ps of delay buffers in route-6. Early leaves are then delayed to within
+60 ps of the latest register, and the fill port registers at both edges to
+their latest leaf.
 
 Bank clock pins are taken off the tree before clock tree synthesis and hung
 from it ahead of their input registers, so that their 50 ps input hold is
 met by skew rather than by hold buffers. Each bank is fed through three
 buffers: one driver for all banks at the centre of their clock pins, a branch
 buffer of its own beside that driver, which drives a wire of its own to the
-bank, and a buffer beside the bank's clock pin. The fill port registers at both edges
-sit on branches balanced to within 20 ps. Clock gates (``dsc_clock_gate``
-around the ASAP7 ICG, with the test enable on ``scan_en``) cover the tag store
-entries, the footprint buffer and idle filter stages.
+bank, and a buffer beside the bank's clock pin.
+
+The insertion budget counts the stages on the path to the latest register at
+the slow corner with the 5% late derate of the constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - stages
+     - budget (ps)
+     - measured (ps)
+   * - port driver and trunk buffer at the pin
+     - 1
+     - 45
+     - 42.0
+   * - trunk to the root buffer at the centre
+     - 2
+     - 110
+     - 126.2
+   * - branch levels to the farthest region
+     - 3
+     - 95
+     - 119.3
+   * - lowest branch
+     - 1
+     - 40
+     - 73.2
+   * - leaf buffer or gate, and the wire to the register
+     - 1
+     - 45
+     - 76.1
+   * - insertion
+     -
+     - 335
+     - 436.8
+
+The 15 ps left to the 350 ps limit is kept for the detailed routes.
+The measured column is the path to the latest register of variant gate4
+(``u_prefetch.u_tags.entry[83].tag_q[5]``, behind a tag store gate) with
+global-route parasitics. It misses the budget by about 100 ps. The root stage
+takes 74 ps to drive the second half of the trunk wire and the first
+branches, the third branch level drives 11 loads after the split below it,
+and the lowest branch and the gate take 73 and 76 ps with the wire to their
+loads. The registers behind leaf buffers are clocked about 40 ps earlier.
 
 The ring clock is a separate tree from ``ring_clk_in`` on the west edge to the
 ring registers in the west strip and the output flops at the east edge.

@@ -195,5 +195,7 @@ The ECO stage and a second whole sign-off run on route-4 are in
 :doc:`12-eco-route-4`, and the clean build route-5 and the scan chain
 grouping trial ``grp`` in :doc:`13-route-5`. The clean build route-6, from
 a clean checkout through ``make -k signoff``, is in :doc:`14-route-6`.
+The clock gates moved to the leaf level, tried on route-6's placement through
+the clock tree and global route stages, are in :doc:`15-clock-gates`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
