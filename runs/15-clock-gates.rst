@@ -158,6 +158,8 @@ Not done or not checked
 - The fill port registers on mirrored branches, the branch levels under a
   rule of their own on M6 and M7, and clock nets held to M4 to M7 ahead of
   the signal nets. Clock nets still may use M2 and M3.
-- The tag store gate enables: the gates now sit one leaf level from the
-  compare registers, but the setup paths at their enables were not read.
+- The tag store gate enables still miss setup at global route: 6 of the
+  507 gate enables, worst -27.7 ps at ``entry[90]``, because a gate's clock
+  pin is one gate delay ahead of its registers and of the compare registers.
+  These paths were counted but not traced.
 - gate5 was stopped in the balance step, and gate1 in repair.
