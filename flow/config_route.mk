@@ -8,6 +8,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trunk gets its own rule after repair, since repair_timing on a tree built with rules stops (ODB-0445).
+# Leaf clusters of up to 30 registers within 60 um leave one branch level fewer than the tree builder's own
+# choice of 20 within 50 um (variant gate3).
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -repair_clock_nets -apply_ndr none \
                   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
