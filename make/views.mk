@@ -56,10 +56,10 @@ $(VIEWS_DIR)/work/dsc_model.sdc: constraints/dsc_func.sdc constraints/dsc.sdc sc
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/views_sdc.py constraints/dsc_func.sdc $@
 
-$(VIEWS_DIR)/dsc_%.lib $(VIEWS_DIR)/dsc_%_early.lib $(VIEWS_DIR)/dsc_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/work/settings.txt $(VIEWS_DIR)/work/dsc_model.sdc $(VIEWS_DIR)/dsc.pins scripts/views_corner.tcl scripts/views_input_slew.py scripts/views_forward.py scripts/views_liberty.py scripts/views_capacitance.py scripts/views_early.py
+$(VIEWS_DIR)/dsc_%.lib $(VIEWS_DIR)/dsc_%_early.lib $(VIEWS_DIR)/dsc_%.spef: $(VIEWS_ODB) $(VIEWS_DIR)/work/settings.txt $(VIEWS_DIR)/work/dsc_model.sdc $(VIEWS_DIR)/dsc.pins scripts/views_corner.tcl scripts/views_input_slew.py scripts/views_loads.py scripts/views_liberty.py scripts/views_capacitance.py scripts/views_early.py
 	@test -n "$(strip $(views_libs_$*))" || { echo "views: no libraries for corner $*"; exit 1; }
 	$(call logged,VIEWS_ODB=$(VIEWS_ODB) VIEWS_CORNER=$* VIEWS_LIBS="$(views_libs_$*)" VIEWS_SDC=$(VIEWS_DIR)/work/dsc_model.sdc VIEWS_PARASITICS=$(VIEWS_PARASITICS) VIEWS_CLOCKS=$(VIEWS_CLOCKS) VIEWS_PINS=$(VIEWS_DIR)/dsc.pins VIEWS_FORWARD=$(VIEWS_FORWARD) VIEWS_DIR=$(VIEWS_DIR) PYTHON=$(PYTHON) $(VIEWS_RUN) scripts/views_corner.tcl,corner_$*)
-	$(PYTHON) scripts/views_liberty.py $(VIEWS_DIR)/work/dsc_$*_raw.lib $(VIEWS_DIR)/work/dsc_$*_arcs.lib $(VIEWS_FORWARD) $(VIEWS_CLOCKS) $(VIEWS_DIR)/work/dsc_$*_forward.txt
+	$(PYTHON) scripts/views_liberty.py $(VIEWS_DIR)/work/dsc_$*_raw.lib $(VIEWS_DIR)/work/dsc_$*_arcs.lib $(VIEWS_FORWARD) $(VIEWS_CLOCKS) $(VIEWS_DIR)/work/dsc_$*_outputs.txt
 	$(PYTHON) scripts/views_capacitance.py $(VIEWS_DIR)/work/dsc_$*_arcs.lib $(VIEWS_DIR)/work/dsc_$*_inputs.txt $(VIEWS_DIR)/dsc_$*.lib
 	$(PYTHON) scripts/views_early.py $(VIEWS_DIR)/dsc_$*.lib $(VIEWS_DIR)/work/dsc_$*_early.txt $(VIEWS_DIR)/dsc_$*_early.lib dsc_$*_early
 

@@ -55,13 +55,42 @@ if {$::clock_tree_built} {
 read_spef $spef
 
 # MODEL
-# The first model gives each east output's transition into its west twin's capacitance, and the second
-# is written with those transitions on the west inputs, as a neighbouring copy drives them.
+# The first model gives each west input's capacitance. Each east twin is then timed with that load and the
+# transition at its pin is set on the west input, as a neighbouring copy drives it, before the second model
+# is written. The first model's table holds only the driving cell's own transition. Behind a long port wire
+# the edge at the pin is far slower (fill_out_data[12] on route-6, 2.7 kOhm and 14 fF: 96 ps against 67 ps
+# falling at SS), and the model's input arcs of that bit were 6 to 9 ps early.
 set first $work_dir/dsc_${corner}_first.lib
 write_timing_model -library_name dsc_$corner -cell_name dsc $first
+set twins $work_dir/dsc_${corner}_twins.txt
+puts [exec $::env(PYTHON) scripts/views_input_slew.py $first $::env(VIEWS_PINS) $twins]
+set file [open $twins]
+set pairs [split [string trim [read $file]] \n]
+close $file
+set saved_loads {}
+foreach pair $pairs {
+    lassign $pair west east load
+    dict set saved_loads $east [expr {[sta::port_ext_pin_cap [get_ports $east] max] / [sta::unit_scale capacitance]}]
+    set_load $load [get_ports $east]
+}
+read_spef $spef
+sta::worst_slack_cmd max
 set slews $work_dir/dsc_${corner}_slews.tcl
-puts [exec $::env(PYTHON) scripts/views_input_slew.py $first $::env(VIEWS_PINS) $slews]
+set file [open $slews w]
+foreach pair $pairs {
+    lassign $pair west east load
+    foreach rf {rise fall} {
+        puts $file [format "set_input_transition -%s %.2f \[get_ports {%s}\]" $rf [get_property [get_ports $east] slew_max_$rf] $west]
+    }
+}
+close $file
+dict for {east load} $saved_loads {
+    set_load $load [get_ports $east]
+}
 source $slews
+
+# The SPEF is read again, so that the port nets are reduced without the loads above.
+read_spef $spef
 write_timing_model -library_name dsc_$corner -cell_name dsc $work_dir/dsc_${corner}_raw.lib
 
 # SUMMARY
@@ -146,39 +175,48 @@ if {![file size $work_dir/dsc_${corner}_early.txt]} {
     error "views: no clocked output found for the early model"
 }
 
-# FORWARDED CLOCK
-# write_timing_model's table for the forwarded clock falls behind this netlist and SPEF as the load on the
-# port grows (3 ps at 23 fF, 10 ps at 46 fF, 24 ps at 92 fF), as if the port net kept the reduction made
-# for one load (a load set after timing is treated so until the SPEF is read again). The arc is timed
-# again, late and without derates, at each load that a top can put on the port, with the SPEF read after
-# every load, and views_liberty.py puts these arrivals into the model. With ideal clocks the file stays
-# empty and the arc is kept as written.
+# OUTPUT ARCS
+# write_timing_model builds each clock-to-output table from the arrival at the pin with no load, plus the
+# driving cell's own delay and transition at each load, as if the cell drove the pin directly. A port wire
+# between the two is left out, so the edge at the pin is too fast and a load on the pin adds too little
+# delay (for the forwarded clock, a BUFx2 behind 1.1 kOhm, 3 ps at 23 fF, 10 ps at 46 fF, 24 ps at 92 fF).
+# Every clocked output is therefore timed again, late and without derates, at each load that a top can put
+# on it, and views_liberty.py puts the arrivals and transitions at the pin into the model. The SPEF is read
+# after every load, because a load set after timing is otherwise kept in the reduced port net. With ideal
+# clocks the forwarded clock keeps its arc as written.
 lassign [split $::env(VIEWS_FORWARD) =] forward_out forward_in
-set forward [open $work_dir/dsc_${corner}_forward.txt w]
-if {$::clock_tree_built} {
-    set forward_clock ""
-    foreach clock [all_clocks] {
-        if {[get_full_name [lindex [get_property $clock sources] 0]] eq $forward_in} {
-            set forward_clock [get_name $clock]
-        }
-    }
-    if {$forward_clock eq ""} {
-        error "views: no clock on $forward_in"
-    }
-    foreach {index load} [exec $::env(PYTHON) scripts/views_forward.py $work_dir/dsc_${corner}_raw.lib $forward_out] {
-        set_load $load [get_ports $forward_out]
-        read_spef $spef
-        sta::worst_slack_cmd max
-        set arrivals [port_arrivals [get_ports $forward_out]]
-        set times {}
-        foreach edge {rise fall} {
-            set key [list $forward_clock $edge $edge]
-            if {![dict exists $arrivals $key max]} {
-                error "views: no $edge arrival of $forward_clock at $forward_out"
-            }
-            lappend times [expr {[dict get $arrivals $key max] - [[sta::find_clock $forward_clock] time $edge] * 1e12}]
-        }
-        puts $forward [format "%.5f %.3f %.3f" $index {*}$times]
+set points {}
+foreach {port index load} [exec $::env(PYTHON) scripts/views_loads.py $work_dir/dsc_${corner}_raw.lib] {
+    if {$port ne $forward_out || $::clock_tree_built} {
+        dict lappend points $port [list $index $load]
     }
 }
-close $forward
+set rounds 0
+dict for {port loads} $points {
+    set rounds [expr {max($rounds, [llength $loads])}]
+}
+set timed [open $work_dir/dsc_${corner}_outputs.txt w]
+for {set round 0} {$round < $rounds} {incr round} {
+    dict for {port loads} $points {
+        set_load [lindex $loads [expr {min($round, [llength $loads] - 1)}] 1] [get_ports $port]
+    }
+    read_spef $spef
+    sta::worst_slack_cmd max
+    dict for {port loads} $points {
+        if {$round >= [llength $loads]} {
+            continue
+        }
+        set index [lindex $loads $round 0]
+        set pin [get_ports $port]
+        dict for {key sides} [port_arrivals $pin] {
+            if {![dict exists $sides max]} {
+                continue
+            }
+            lassign $key clock edge rf
+            set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+            set arrival [expr {[dict get $sides max] - [[sta::find_clock $clock] time $edge] * 1e12}]
+            puts $timed [format "%s %s %s %s %s %.3f %.3f" $port $index $source $edge $rf $arrival [get_property $pin slew_max_$rf]]
+        }
+    }
+}
+close $timed

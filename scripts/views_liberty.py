@@ -3,14 +3,14 @@ import sys
 
 # Repairs of the model that write_timing_model writes.
 #
+# Every clocked output arc takes the arrivals and transitions at the pin that the corner session timed at
+# each load. An index below the port's own capacitance keeps its value, moved by the difference found at
+# that capacitance.
+#
 # A forwarded clock output gets a rising_edge and a falling_edge arc from its source clock port, and no
 # clock passes a clock-to-output arc at the top. The two are replaced by one combinational arc, which
 # takes the rise from the rising_edge arc and the fall from the falling_edge arc. Their other halves hold
 # no path and are left out.
-#
-# The forwarded clock's delays are then taken from the session's own timing of that arc at each load, where
-# a table of timed arrivals is given. An index below the port's own capacitance keeps its value, moved by
-# the difference found at that capacitance.
 #
 # With ideal clocks (a placed database), the clock ports still get min and max clock_tree_path arcs, taken
 # from the unbuffered clock nets, while every other arc counts from an ideal edge. The top subtracts those
@@ -58,33 +58,87 @@ def interpolate(axis, values, point):
     return values[right - 1] + (values[right] - values[right - 1]) * (point - x0) / (x1 - x0)
 
 
-def retimed(table, timed, column):
+def retimed(table, points, name):
     axis = [float(value) for value in re.search(r'index_1\("([^"]*)"\)', table).group(1).split(",")]
     values = [float(value) for value in re.search(r'values\("([^"]*)"\)', table).group(1).split(",")]
-    own = min(timed)
-    offset = timed[own][column] - interpolate(axis, values, own)
+    own = min(points)
+    offset = points[own] - interpolate(axis, values, own)
     new = []
     for index, value in zip(axis, values):
-        found = [load for load in timed if abs(load - index) < 1e-3]
+        found = [load for load in points if abs(load - index) < 1e-3]
         if found:
-            new.append(timed[found[0]][column])
+            new.append(points[found[0]])
         elif index < own:
             new.append(value + offset)
         else:
-            sys.exit(f"views_liberty: no timed arrival at load index {index}")
+            sys.exit(f"views_liberty: {name} has no timed value at load index {index}")
     text = ",".join(f"{value:.5f}" for value in new)
     return re.sub(r'values\("[^"]*"\)', f'values("{text}")', table), max(abs(a - b) for a, b in zip(new, values))
 
 
-def main():
-    source, output, forward, clocks = sys.argv[1:5]
+def read_timed(path):
     timed = {}
-    if len(sys.argv) > 5:
-        for line in open(sys.argv[5]):
-            index, rise, fall = map(float, line.split())
-            timed[index] = (rise, fall)
-        if not timed and clocks == "propagated":
-            sys.exit(f"views_liberty: {sys.argv[5]} holds no timed arrival")
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 7:
+            sys.exit(f"views_liberty: unparsed line in {path}: {line.rstrip()}")
+        port, index, source, edge, rf, arrival, slew = fields
+        timed.setdefault((port, source, edge, rf), {})[float(index)] = (float(arrival), float(slew))
+    if not timed:
+        sys.exit(f"views_liberty: {path} holds no timed output")
+    return timed
+
+
+def retime_outputs(text, timed, forward_out, clocks):
+    result, position, tables = "", 0, 0
+    largest = {"cell": (0.0, ""), "transition": (0.0, "")}
+    for pin in re.finditer(r'\bpin\("([^"]+)"\)\s*{', text):
+        if pin.start() < position:
+            continue
+        pin_end = block_end(text, pin.start())
+        body = text[pin.start():pin_end]
+        name = pin.group(1)
+        if not re.search(r"direction\s*:\s*output", body) or (name == forward_out and clocks == "ideal"):
+            continue
+        new_body, arc_position = "", 0
+        for arc_match in re.finditer(r"\btiming\(\)\s*{", body):
+            arc_end = block_end(body, arc_match.start())
+            arc = body[arc_match.start():arc_end]
+            kind = re.search(r"timing_type\s*:\s*(\w+)", arc).group(1)
+            if kind in ("rising_edge", "falling_edge"):
+                related = re.search(r'related_pin\s*:\s*"([^"]+)"', arc).group(1)
+                edge = "rise" if kind == "rising_edge" else "fall"
+                for rf in ("rise", "fall"):
+                    points = timed.get((name, related, edge, rf))
+                    if points is None and name == forward_out and rf != edge:
+                        continue
+                    if points is None:
+                        sys.exit(f"views_liberty: no timed {rf} arrival of {name} from the {edge} edge of {related}")
+                    for table_name, column, group_name in ((f"cell_{rf}", 0, "cell"), (f"{rf}_transition", 1, "transition")):
+                        table = group(arc, table_name)
+                        if table is None:
+                            sys.exit(f"views_liberty: no {table_name} table in an arc of {name}")
+                        new_table, moved = retimed(table, {index: values[column] for index, values in points.items()},
+                                                   f"{name} {table_name}")
+                        arc = arc.replace(table, new_table, 1)
+                        tables += 1
+                        largest[group_name] = max(largest[group_name], (moved, f"{name} {table_name}"))
+            new_body += body[arc_position:arc_match.start()] + arc
+            arc_position = arc_end
+        result += text[position:pin.start()] + new_body + body[arc_position:]
+        position = pin_end
+    if not tables:
+        sys.exit("views_liberty: no clocked output arc was timed again")
+    print(f"views_liberty: {tables} output tables timed again, delays moved by up to {largest['cell'][0]:.2f} ps"
+          f" ({largest['cell'][1]}), transitions by up to {largest['transition'][0]:.2f} ps ({largest['transition'][1]})")
+    return result + text[position:]
+
+
+def main():
+    if len(sys.argv) != 6:
+        sys.exit("usage: views_liberty.py RAW_MODEL OUTPUT OUT_PIN=IN_PIN ideal|propagated TIMED_OUTPUTS")
+    source, output, forward, clocks, timed_path = sys.argv[1:6]
+    timed = read_timed(timed_path)
     out_pin, in_pin = forward.split("=")
     text = open(source).read()
     if clocks == "ideal":
@@ -94,6 +148,7 @@ def main():
         print(f"views_liberty: {dropped} clock_tree_path arcs removed for ideal clocks")
     elif clocks != "propagated":
         sys.exit("views_liberty: clocks must be ideal or propagated")
+    text = retime_outputs(text, timed, out_pin, clocks)
     start = re.search(rf'\bpin\("{re.escape(out_pin)}"\)\s*{{', text)
     if not start:
         sys.exit(f"views_liberty: no pin {out_pin} in {source}")
@@ -122,10 +177,6 @@ def main():
               group(arcs["falling_edge"][2], "cell_fall"), group(arcs["falling_edge"][2], "fall_transition")]
     if None in tables:
         sys.exit(f"views_liberty: a table is missing from the arcs of {out_pin}")
-    if timed:
-        tables[0], moved_rise = retimed(tables[0], timed, 0)
-        tables[2], moved_fall = retimed(tables[2], timed, 1)
-        print(f"views_liberty: {out_pin} delays timed again, moved by up to {max(moved_rise, moved_fall):.2f} ps")
     indent = "        "
     combined = ("timing() {\n" + indent + f'related_pin : "{in_pin}";\n' + indent + "timing_sense : positive_unate;\n"
                 + indent + "timing_type : combinational;\n"
