@@ -3,6 +3,11 @@
 # A register counts as a port register when only buffers and inverters lie between it and the port. Fences
 # (odb regions with groups) made global placement diverge (GPL-0307) and detailed placement take over half
 # an hour, so none are used.
+#
+# The buffers and inverters between an output register and its pin go with the register, just inside it.
+# Left where global placement put them, seven fill_out bits of route-6 ran from the register at the east edge
+# back 40 um west to the output inverter and buffer and then 43 um east again to the pin (14 fF, 2.7 kOhm on
+# fill_out_data[12]), which gives the next copy a slow edge.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -50,6 +55,8 @@ proc registers_after {net} {
     return $found
 }
 
+# Returns the register that drives the net through buffers and inverters, followed by those cells from
+# the register to the pin, or nothing.
 proc register_before {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -57,36 +64,39 @@ proc register_before {net} {
         }
         set inst [$iterm getInst]
         if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-            return $inst
+            return [list $inst]
         }
         if {[passes $iterm]} {
             set input [$inst findITerm A]
             if {[$input getNet] ne "NULL"} {
-                return [register_before [$input getNet]]
+                set chain [register_before [$input getNet]]
+                if {[llength $chain]} {
+                    return [concat $chain [list $inst]]
+                }
             }
         }
     }
-    return ""
+    return {}
 }
 
 # MOVES
 dict for {edge patterns} $edges {
     set moved 0
+    set followed 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || ![matches [$bterm getName] $patterns]} {
             continue
         }
+        set chain {}
         if {[$bterm getIoType] eq "INPUT"} {
             set registers [registers_after $net]
         } else {
-            set registers [list [register_before $net]]
+            set chain [register_before $net]
+            set registers [lrange $chain 0 0]
         }
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         foreach inst $registers {
-            if {$inst eq ""} {
-                continue
-            }
             set width [[$inst getMaster] getWidth]
             set height [[$inst getMaster] getHeight]
             set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
@@ -100,6 +110,20 @@ dict for {edge patterns} $edges {
             $inst setLocation $x $y
             incr moved
         }
+
+        # Output buffers and inverters, one beside the other, inward from the register
+        set previous [lindex $chain 0]
+        foreach inst [lrange $chain 1 end] {
+            switch $edge {
+                west {set x [expr {$x + [[$previous getMaster] getWidth]}]}
+                east {set x [expr {$x - [[$inst getMaster] getWidth]}]}
+                north {set y [expr {$y - [[$inst getMaster] getHeight]}]}
+                south {set y [expr {$y + [[$previous getMaster] getHeight]}]}
+            }
+            $inst setLocation $x $y
+            set previous $inst
+            incr followed
+        }
     }
-    puts "port_fences.tcl: $moved port registers moved to the $edge edge"
+    puts "port_fences.tcl: $moved port registers moved to the $edge edge, $followed output buffers and inverters with them"
 }
