@@ -169,6 +169,7 @@ module dsc_tags (
     logic pin;
     logic take;
     logic state_enable;
+    logic tag_enable;
     logic state_clk;
     logic tag_clk;
     logic valid_q;
@@ -178,7 +179,12 @@ module dsc_tags (
 
     assign pin = look_select_q[e] && hit;
     assign take = look_select_q[e] && takeover;
-    assign state_enable = pin || take || unpin_select[e] || complete_select[e] || invalidate;
+
+    // The gate enables leave out the tag compare, which arrives too late for 256 gates. The state gate opens
+    // on every lookup of the entry, where the D inputs keep the state unless it pins or takes. The tag gate
+    // opens on every lookup that could take the entry, and a hit among those writes back the same tag.
+    assign state_enable = (look_valid_q && look_select_q[e]) || unpin_select[e] || complete_select[e] || invalidate;
+    assign tag_enable = look_valid_q && look_select_q[e] && (current_q.count == '0) && miss_room;
 
     // Reset is ORed into both enables, or a gated entry would keep its state through reset.
     dsc_clock_gate u_state_gate (
@@ -190,7 +196,7 @@ module dsc_tags (
 
     dsc_clock_gate u_tag_gate (
       .clk(clk),
-      .enable(take || !rst_n),
+      .enable(tag_enable || !rst_n),
       .scan_en(scan_en),
       .gclk(tag_clk)
     );
