@@ -161,16 +161,18 @@ optimistically. Check arcs are the same in both.
 
 The models are written without driving cells, because a driving cell on the
 clock port would be counted into every arc. Each west input that has an east
-twin is instead given the transition that its twin shows when it drives that
-input, as in a row of copies. ``ring_clk_out`` has a combinational arc from
-``ring_clk_in``, so the ring clock passes through a model at the top as it
-does through the copy. Its delays are timed again in each corner session, at
-every load that a neighbour can put on the port, because the table that
-``write_timing_model`` writes falls behind the copy's own timing as the load
-grows (5 ps at a neighbour's pin at SS, 24 ps at 92 fF). Each input carries a
-rise and fall capacitance range, from its wire and the smallest and largest
-capacitance of its pins, so that early analysis at the top takes the
-smallest, as flat timing does.
+twin is instead given the transition found at its twin's pin when the twin
+drives that input, as in a row of copies. ``ring_clk_out`` has a
+combinational arc from ``ring_clk_in``, so the ring clock passes through a
+model at the top as it does through the copy. The delays and transitions of
+every clocked output, the forwarded clock among them, are timed again in each
+corner session at every load that a neighbour can put on the port. The table
+that ``write_timing_model`` writes holds the driving cell's own transition
+and load slope, so it leaves out the wire between the cell and the pin (on
+route-6, 29 ps of transition at ``fill_out_data[12]`` and 24 ps of delay on
+the forwarded clock at 92 fF). Each input carries a rise and fall capacitance
+range, from its wire and the smallest and largest capacitance of its pins, so
+that early analysis at the top takes the smallest, as flat timing does.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The bank and weight table macros have typical-only Liberty, which
@@ -209,6 +211,9 @@ clock crosses the boundary on about 34 fF of wire behind one BUFx2.
 On the routed database of route-4, with the forwarded clock timed again and
 the input capacitance ranges in the models, every boundary path agrees within
 1.7 ps at each corner (run record "Two-instance comparison on the routed
-database"). The ring rows still rest on the forwarded clock's single BUFx2
-behind about 2.6 kOhm of wire, and a buffer at each of the two pins would make
-them far less sensitive to the model.
+database"). On route-6, with every clocked output timed again at its pin,
+every boundary path agrees within 4.6 ps (run record "Two-instance
+comparison: the port wire of fill_out_data[12]"). The ring rows still rest on
+the forwarded clock's single BUFx2 behind about 2.6 kOhm of wire and read up
+to 4.6 ps apart at SS, and a buffer at each of the two pins would make them
+far less sensitive to the model.

@@ -33,7 +33,7 @@ failing test.
 | port register latency, west and east | within 20 ps | 26.5 ps (missed) | route-6 |
 | static IR drop | at most 2% per rail | VDD 1.78%, VSS 2.41% (missed) | route-6, signoff ir |
 | power | | 85.5 mW on the resident workload | route-6, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 5 ps on every boundary pin but one at each corner, and misses by up to 8.8 ps at u1/fill_in_data[12] | route-6 |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 4.6 ps on every boundary path at each corner | route-6 database, views of this commit |
 
 ## Layout of the repository
 
@@ -112,7 +112,8 @@ Open (each is a row in signoff/pending):
 - Static IR drop on VSS: 2.41%, rising towards the east edge; VDD reads 1.78%. Route-4's grid, with stacked
   vias from M5 to M8 in place of the M7 straps, read 1.81%. The cause is not yet traced.
 - Clock tree: insertion 486.7 ps (350), register skew 91.8 ps (80) and fill port registers 26.5 ps apart (20).
-- Two-instance comparison: at one boundary pin, u1/fill_in_data[12], the Liberty models and the flat extracted
-  pair differ by 5.8 to 8.8 ps (limit 5). The cause is not yet traced.
+- Two-instance comparison: on route-6's database, with the views of this commit, every boundary path agrees
+  within 4.6 ps (fill bits within 2.7 ps, ring rows up to 4.6 ps at SS). The port register move of this commit
+  (output buffers and inverters go with the register) has not yet been through a full run.
 - Four mutants survive (a clock gate enable held on, two extra waits in the prefetcher, one busy flag in the
   gather unit); the verification section of the specification gives the reason for each.
