@@ -202,3 +202,6 @@ Not checked
 - ``ring_clk_out`` has no register behind it, so its buffer (81 um from the
   pin on route-6) is not moved.
 - The SDC views of both modes and the GDS were not rebuilt for this run.
+- The placed-database mode (ideal clocks, placement parasitics) wrote its SS
+  views from route-6's ``3_place.odb`` with these scripts, 1,040 output tables
+  timed again, but its comparison was not run.
