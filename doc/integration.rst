@@ -420,19 +420,18 @@ clock-to-output arcs, which is why each corner has a session of its own.
 
 The models are written without driving cells, because a driving cell on the
 clock port would be counted into every arc. Each west input that has an east
-twin is instead given the transition that its twin shows when it drives that
-input, as in a row of copies. The ``ring_clk_out`` arc is timed again in each
-corner session at every load that a neighbour can put on the port, because
-the table that ``write_timing_model`` writes falls behind the copy's own
-timing as the load grows. Each input carries a rise and fall capacitance
+twin is instead given the transition found at its twin's pin when the twin
+drives that input, as in a row of copies. ``ring_clk_out`` has a
+combinational arc from ``ring_clk_in``, so the ring clock passes through a
+model at the top as it does through the copy. The delays and transitions of
+every clocked output, the forwarded clock among them, are timed again in each
+corner session at every load that a neighbour can put on the port. The table
+that ``write_timing_model`` writes holds the driving cell's own transition
+and load slope, so it leaves out the wire between the cell and the pin (on
+route-6, 29 ps of transition at ``fill_out_data[12]`` and 24 ps of delay on
+the forwarded clock at 92 fF). Each input carries a rise and fall capacitance
 range, from its wire and the smallest and largest capacitance of its pins, so
-that early analysis at the top takes the smallest, as flat timing does. There
-is no model of mode ``shift``.
-
-The port delays in the two SDC files refer to a register clock pin that the
-timer chose as the mean clock arrival of the layout, so the files hold only
-standard commands. They keep the driving cells and loads of the block's own
-constraints.
+that early analysis at the top takes the smallest, as flat timing does.
 
 ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The bank and weight table macros have typical-only Liberty, which
@@ -461,9 +460,19 @@ between the copies are top nets, which ``read_spef -path`` leaves without
 parasitics, so the flat case gets them from both copies' port nets, joined
 where the pins meet, in the units of the block's SPEF.
 
-On route-6 the comparison fails at one pin. Every boundary pin agrees within
-5 ps except ``u1/fill_in_data[12]``, where the models and the flat pair
-differ by 5.8 to 8.8 ps at the three corners, and the ring rows agree within
-1.8 ps (run record "Clean build route-6"). The cause is not yet traced. On
-route-4 every boundary path agreed within 1.7 ps (run record "Two-instance
-comparison on the routed database").
+The comparison has been run on the placed database, with placement
+parasitics and ideal clocks, and every boundary path agreed within 1.0 ps
+(run record "Two-instance model comparison on the placed database"). With a
+trial clock tree on the same placement the fill bus still agreed within
+1 ps, but the ring rows were about 70 ps apart, because the forwarded ring
+clock crosses the boundary on about 34 fF of wire behind one BUFx2.
+
+On the routed database of route-4, with the forwarded clock timed again and
+the input capacitance ranges in the models, every boundary path agrees within
+1.7 ps at each corner (run record "Two-instance comparison on the routed
+database"). On route-6, with every clocked output timed again at its pin,
+every boundary path agrees within 4.6 ps (run record "Two-instance
+comparison: the port wire of fill_out_data[12]"). The ring rows still rest on
+the forwarded clock's single BUFx2 behind about 2.6 kOhm of wire and read up
+to 4.6 ps apart at SS, and a buffer at each of the two pins would make them
+far less sensitive to the model.
