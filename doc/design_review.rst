@@ -206,3 +206,29 @@ which the SoC checks that a volume has finished.
      - bench run ``backpressure``, with dropped broadcast table writes
        during the volume, a later volume on the old table and a load while
        idle
+
+
+Changes after the RTL freeze
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 12 38
+
+   * - id
+     - case
+     - outcome
+     - covered by
+   * - R18
+     - Route-6 missed setup by 18.3 ps at six tag store clock gate enables.
+       Each entry's gates took the lookup's tag compare, so one 13-bit
+       compare and its OR reduction fanned out to 256 gate enables within
+       the cycle, and the gates are clocked earlier than the compare
+       registers.
+     - fixed
+     - The state gate opens on every lookup of its entry, and the tag gate
+       on every lookup that may take the entry (no pin and room for a miss).
+       The D inputs keep the state unless the entry pins or is taken, and a
+       hit writes back the tag that the entry holds, so every register holds
+       the same value in every cycle as before. Covered by the ten bench
+       runs, the lookup pipeline model, and sign-off slack on route-7.
