@@ -5,24 +5,27 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dsc/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dsc/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+PLACE_CHECKED = $(FLOW_STAMPS)/place.checked
 FLOW_SDC = constraints/dsc.sdc
 FLOW_CHECK = openroad -no_init -no_splash -exit -threads 4
 
 # ORFS
+# ORFS runs the steps of a stage as goals of one call, which a parallel make would start together, so it
+# always gets one job.
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 and DFFLQx4 have
 # Q outputs and no scan twin, and would otherwise take most flops.
 # Synthesis maps to LVT alone, so that RVT and SLVT enter only where repair asks for them (SLVT is limited
 # to 28% of the cells, and ABC would take it freely).
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
-ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_BASE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
     NUM_CORES=4 $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)")
 ORFS = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Settings from the clock tree on stand in config_route.mk, which includes config.mk, so that a change
 # there never redoes a placement. These stages run on eight threads.
-ORFS_ROUTE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
     NUM_CORES=8 $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)") DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -89,13 +92,16 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.hash
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 
-# A placed database that fails check_place is renamed, so that the next run starts again.
 $(PLACED_ODB): $(FLOW_STAMPS)/place.hash | $(FLOW_RESULTS)/2_floorplan.odb
-	rm -f $@
+	rm -f $@ $(PLACE_CHECKED)
 	$(ORFS) do-place
-	PLACED_ODB=$@ FLOW_SDC=$(FLOW_SDC) $(FLOW_CHECK) scripts/check_place.tcl || { mv $@ $(@:.odb=-failed.odb); exit 1; }
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash | $(PLACED_ODB)
+# A placed database that fails check_place is renamed, so that the next run starts again.
+$(PLACE_CHECKED): $(PLACED_ODB)
+	PLACED_ODB=$< FLOW_SDC=$(FLOW_SDC) $(FLOW_CHECK) scripts/check_place.tcl || { mv $< $(<:.odb=-failed.odb); exit 1; }
+	touch $@
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.hash | $(PLACE_CHECKED)
 	rm -f $@
 	$(ORFS_ROUTE) do-cts
 
@@ -123,7 +129,7 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds &: $(FLOW_STAMPS)/finish
 .PHONY: synth floorplan place cts grt route eco finish
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-place: $(PLACED_ODB)
+place: $(PLACE_CHECKED)
 cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -132,7 +138,7 @@ finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 
 # CHECKS
 # check_place fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-# unconnected supply, and runs at the end of every placement too. check_floorplan holds the placed design
+# unconnected supply, and runs after every placement too (make place). check_floorplan holds the placed design
 # to the floorplan and scan targets.
 .PHONY: check-place check-floorplan check-flow-cases
 check-place: $(PLACED_ODB)
