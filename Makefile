@@ -40,9 +40,6 @@ TEST_GOALS := model-check function place check-floorplan early
 test:
 	$(MAKE) --no-print-directory -j $(words $(TEST_GOALS)) --output-sync=target $(TEST_GOALS)
 
-early: $(PLACED_ODB)
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
-
 # SIGN-OFF
 # Rebuilds the layout through GDS, runs the sign-off command on it and then every own check. Run with -k to
 # see every miss in one pass.

@@ -139,13 +139,16 @@ finish: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
 # CHECKS
 # check_place fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 # unconnected supply, and runs after every placement too (make place). check_floorplan holds the placed design
-# to the floorplan and scan targets.
-.PHONY: check-place check-floorplan check-flow-cases
+# to the floorplan and scan targets, and the early sign-off holds its constraints and taps.
+.PHONY: check-place check-floorplan early check-flow-cases
 check-place: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) FLOW_SDC=$(FLOW_SDC) $(FLOW_CHECK) scripts/check_place.tcl
 
 check-floorplan: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_CHECK) scripts/check_floorplan.tcl
+
+early: $(PLACED_ODB)
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
 
 # Every bad input in tests/cases/flow must make its check fail.
 check-flow-cases: $(PLACED_ODB)
