@@ -21,8 +21,9 @@ model-check:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
 
+# At low priority, so that it takes only the cores that the flow beside it in make test leaves free.
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
+	nice -n 10 $(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out build/signoff/function
 
 # SIZE BY LANE COUNT
 UNIT_LANES := 4 8 16
