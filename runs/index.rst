@@ -194,6 +194,8 @@ enable of chain 8 was tried on a copy of route-4, in :doc:`10-shift-enable`.
 The ECO stage and a second whole sign-off run on route-4 are in
 :doc:`12-eco-route-4`, and the clean build route-5 and the scan chain
 grouping trial ``grp`` in :doc:`13-route-5`. The clean build route-6, from
-a clean checkout through ``make -k signoff``, is in :doc:`14-route-6`.
+a clean checkout through ``make -k signoff``, is in :doc:`14-route-6`. The
+time of CI before and after running its steps side by side is in
+:doc:`15-ci-time`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
