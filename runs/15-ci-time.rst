@@ -6,10 +6,11 @@ HOME. Run ci-0, on the checkout of route-6 (commit 3f9fcd3), took 42 minutes,
 every step one after the other: the function run with mutants and coverage,
 synthesis, floorplan, placement, check_place twice (once at the end of
 placement and once more as ``check-place``), the floorplan check and the early
-sign-off. Runs ci-1 and ci-2 are ``.ci/run`` on clean clones of the changed
-branch. Other engineers' flows shared the 15 cores throughout (load average
-13 to 27), so the wall times below vary with that load as much as with our
-changes.
+sign-off. Runs ci-1 to ci-3 are ``.ci/run`` on clean clones of the changed
+branch, ci-1 before the function run was given a low priority and ci-2 and
+ci-3 with every change below. Other engineers' flows shared the 15 cores
+throughout (load average 7 to 27), so the wall times below vary with that
+load as much as with our changes.
 
 Changes
 -------
@@ -27,7 +28,7 @@ Changes
   about two thirds of the resize and detailed placement stages and more than
   half of the first floorplan step (by CPU time).
 
-The databases do not change. In ci-1 and ci-2, ``1_synth.odb``,
+The databases do not change. In ci-1 to ci-3, ``1_synth.odb``,
 ``2_floorplan.odb``, ``3_3_place_gp.odb`` and ``3_place.odb`` have the same
 SHA-1 as in route-6 and ci-0 (``3_place.odb`` d4bb500de5c4). ``make -n
 signoff`` differs from before only in ``-j 1`` and the stamp.
@@ -46,7 +47,7 @@ two stages now take 3.2 to 3.6 minutes of the placement.
 Times
 -----
 
-Wall minutes per step. In ci-1 and ci-2 the function run and model check run
+Wall minutes per step. From ci-1 on, the function run and model check run
 beside synthesis and floorplan, and the three checks of the placed database
 run together.
 
@@ -57,54 +58,67 @@ run together.
      - ci-0
      - ci-1
      - ci-2
+     - ci-3
    * - function run (lock, design, bench, mutants, coverage)
      - 5.4
      - 11.0, beside
      - 7.8, beside
+     - 9.2, beside
    * - synthesis
      - 4.7
      - 11.0
      - 5.6
+     - 6.3
    * - floorplan
      - 3.7
      - 2.4
      - 2.6
+     - 3.8
    * - global placement without IOs (3_1, with the scan stitch)
      - 4.3
      - 4.4
      - 4.3
+     - 5.5
    * - IO placement (3_2)
      - 0.4
      - 0.4
+     - 0.5
      - 0.5
    * - global placement (3_3)
      - 8.1
      - 7.2
      - 11.5
+     - 7.3
    * - resize (3_4)
      - 3.9
      - 1.5
      - 1.7
+     - 1.5
    * - detailed placement (3_5)
      - 3.9
      - 1.7
      - 1.9
+     - 1.8
    * - check_place, floorplan check, early sign-off
      - 6.2
      - 3.3
      - 3.1
+     - 2.7
    * - whole run
      - 42
      - 32.0
      - 31.4
+     - 29.6
    * - CPU minutes of the ORFS stages
      - 36.7
      - 26.9
      - 29.2
+     - 28.6
    * - CPU minutes of the whole run
      - not measured
      - 74.8
      - 77.0
+     - 78.2
 
 The path through the flow is now all of the run. Global placement alone ran
 from 7.2 to 11.5 minutes at about the same CPU time, because its four threads

@@ -63,7 +63,7 @@ match nothing, illegal macros, unconnected supplies), the floorplan and scan tar
 the placed database. The function run goes beside the flow at low priority, and the three checks of the placed
 database start together, so `make test` runs up to five jobs. CI runs the same command through `.ci/run`, with
 `SKIP_REPORT_METRICS=1` so that ORFS writes no stage reports, and builds the same databases as `make signoff`. It took
-31 to 32 minutes on a shared machine, down from 42 (run record "CI time").
+30 to 32 minutes on a shared machine, down from 42 (run record "CI time").
 
 Other targets:
 
