@@ -199,6 +199,7 @@ the trace of its one two-instance miss, with views rebuilt from its database,
 in :doc:`17-port-wire`. The clock gates moved to the leaf level, tried on
 route-6's placement through the clock tree and global route stages, are in
 :doc:`15-clock-gates`. The mutants that survive the bench are worked in
-:doc:`16-mutants`.
+:doc:`16-mutants`. The time of CI before and after running its steps side by
+side is in :doc:`18-ci-time`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
