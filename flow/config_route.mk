@@ -33,11 +33,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ECO
 # Setup and hold are repaired on the routed database with OpenRCX parasitics at both corners. Hold keeps
-# 5 ps over the 8 ps uncertainty because flat timing of a block inside its top read 4 to 6 ps worse than the
-# block alone. Setup keeps 5 ps because the repaired nets are timed on global-route estimates until they
-# are extracted again.
+# 10 ps over the 8 ps uncertainty: 5 ps because flat timing of a block inside its top read 4 to 6 ps worse
+# than the block alone, and 5 ps because the full reroute moved the worst hold endpoint of route-6 by 5.4 ps
+# at FF. Setup keeps 5 ps because the repaired nets are timed on global-route estimates until they are
+# extracted again. Slew and capacitance are repaired to 10% below their limits for the same reason.
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
 
 # FINISH
 # No metal fill: the platform has no fill rules and its deck no density rule. Filler and decap cells close

@@ -179,9 +179,11 @@ set_placement_padding -global \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 # The first whole sign-off run of route-4 found 696 pins over the 320 ps slew limit at SS, behind an
-# INVx8 that drives 63 loads, so slew and capacitance are repaired first.
+# INVx8 that drives 63 loads, so slew and capacitance are repaired first. Both keep a margin below their
+# limits, because the nets that repair rebuilds are timed on placement estimates (route-6 repaired to the
+# limit itself and ended with three pins up to 329.2 ps once extracted).
 timed_step "repair design" {
-    repair_design_helper
+    repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 timing_row "after design repair, estimated"
 
@@ -288,9 +290,11 @@ timed_step "end incremental route" {
         -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
-# Routing only the changed nets among the kept wires stopped three times in a row with DRT-1231 on route-4,
-# on pins of untouched flops next to new buffers, about 30 minutes into each attempt. Every net is therefore
-# routed afresh from its guides, which the incremental global route has brought up to date.
+# Routing only the changed nets among the kept wires stops with DRT-1231: on route-4 three times in a row on
+# pins of untouched flops, and on route-6 in the first pass on the pin of a net that hold repair had made.
+# The access points of the kept cells came out as in the flow's own route, and destroying the wires of the
+# net named does not help where that net is new. Every net is therefore routed afresh from its guides, which
+# the incremental global route has brought up to date.
 timed_step "drop routed wires" {
     dict for {name copy} $routed_wires {
         odb::dbWire_destroy $copy
