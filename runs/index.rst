@@ -184,6 +184,16 @@ its DRC column the detailed router's own count.
      - 0
      - 10,677
      - :doc:`14-route-6`
+   * - route-6, ECO margins
+     - e7fc3a5, from the tree 8df3b9b, ECO 6ff0ad3
+     - ECO stage up to the reroute (estimated)
+     - +13.1
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     - :doc:`15-eco-changed-nets`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
@@ -194,6 +204,8 @@ enable of chain 8 was tried on a copy of route-4, in :doc:`10-shift-enable`.
 The ECO stage and a second whole sign-off run on route-4 are in
 :doc:`12-eco-route-4`, and the clean build route-5 and the scan chain
 grouping trial ``grp`` in :doc:`13-route-5`. The clean build route-6, from
-a clean checkout through ``make -k signoff``, is in :doc:`14-route-6`.
+a clean checkout through ``make -k signoff``, is in :doc:`14-route-6`, and
+the ECO stage's margins and a trial reroute of its changed nets on a copy of
+route-6 in :doc:`15-eco-changed-nets`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.

@@ -107,7 +107,8 @@ Open (each is a row in signoff/pending):
   compare registers at 446 ps, so the compare and its enable buffers (46 and 57 loads) have 850 ps. This needs
   a later gate clock, an earlier compare register or an enable register, not more repair.
 - Hold: -0.3 ps at FF at one scan input. The ECO stage repaired it to its 5 ps margin on estimated parasitics,
-  and its full reroute took the rest.
+  and its full reroute took the rest. The stage now repairs hold to 10 ps, and slew and capacitance 10% below
+  their limits (run record "ECO stage margins and a reroute of the changed nets"); no whole run has used it yet.
 - Slew: three pins over 320 ps at SS, up to 329.2 ps; 13 clock pins over 60 ps at TT, up to 69.8 ps.
 - Static IR drop on VSS: 2.41%, rising towards the east edge; VDD reads 1.78%. Route-4's grid, with stacked
   vias from M5 to M8 in place of the M7 straps, read 1.81%. The cause is not yet traced.
