@@ -388,7 +388,8 @@ set channel [open $summary_file w]
 puts $channel "ECO on the routed database, OpenRCX parasitics at each corner (ps)\n"
 puts $channel [format "%-28s %-5s %9s %10s %9s" stage corner "setup WNS" "setup TNS" "hold WNS"]
 puts $channel [join $timing_rows \n]
-puts $channel "\nmargins: setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGIN) ps"
+puts $channel "\nmargins: setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGIN) ps,\
+    slew $::env(ECO_SLEW_MARGIN)%, capacitance $::env(ECO_CAP_MARGIN)%"
 puts $channel $cell_line
 puts $channel "SLVT: before $slvt_before, after [slvt_share]"
 puts $channel $net_line
