@@ -44,8 +44,9 @@ for two causes that the kept wires could bring:
 Neither explains the stop on route-6, whose pin is on a new net, nor the
 three on route-4, which came in the third pass on kept nets. The kept wires
 are needed for it, though: variant ``full`` ran the stage as committed, which
-drops every wire after the same repair, and its first pass went on past 20%
-with no violation and no DRT-1231. The cause inside the router's incremental
+drops every wire after the same repair, and its first pass reached 90% (37
+minutes, 13,735 violations, as a full reroute has at that point) with no
+DRT-1231 before it was stopped. The cause inside the router's incremental
 mode was not found, so the stage still routes every net from its guides. Note that a reroute of the changed nets would not have been short on
 this block either: ``detailed_route`` computes pin access for every cell (20
 minutes on four threads here, 9.5 on eight in route-6) and visits every
@@ -119,6 +120,7 @@ Not run
 -------
 
 The whole stage with the margins, its reroute, extraction and DRC count, and
-a sign-off run on it: on four threads the reroute alone would have ended
-after this record was due. The figures after the reroute come with the next
-run of the stage.
+a sign-off run on it: variant ``full`` was stopped in the first pass of the
+reroute, which on four threads takes about two hours. The figures after the
+reroute come with the next run of the stage. The threshold swaps were tried
+in a session of their own on route-6's result and are not in any file.
