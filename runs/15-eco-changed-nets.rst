@@ -45,10 +45,10 @@ Neither explains the stop on route-6, whose pin is on a new net, nor the
 three on route-4, which came in the third pass on kept nets. The kept wires
 are needed for it, though: variant ``full`` ran the stage as committed, which
 drops every wire after the same repair, and its first pass reached 90% (37
-minutes, 13,735 violations, as a full reroute has at that point) with no
-DRT-1231 before it was stopped. The cause inside the router's incremental
-mode was not found, so the stage still routes every net from its guides. Note that a reroute of the changed nets would not have been short on
-this block either: ``detailed_route`` computes pin access for every cell (20
+minutes, 13,735 violations so far) with no DRT-1231 before it was stopped.
+The cause inside the router's incremental mode was not found, so the stage
+still routes every net from its guides. Note that a reroute of the changed
+nets would not have been short on this block either: ``detailed_route`` computes pin access for every cell (20
 minutes on four threads here, 9.5 on eight in route-6) and visits every
 window in its first pass even when most nets are kept (11 minutes on eight
 threads on route-4).
