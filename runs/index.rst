@@ -184,6 +184,16 @@ its DRC column the detailed router's own count.
      - 0
      - 10,677
      - :doc:`14-route-6`
+   * - route-6, ECO margins
+     - e7fc3a5, from the tree 8df3b9b, ECO 6ff0ad3
+     - ECO stage up to the reroute (estimated)
+     - +13.1
+     - 0
+     - +10.0
+     - 0
+     -
+     -
+     - :doc:`15-eco-changed-nets`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
@@ -200,6 +210,7 @@ in :doc:`17-port-wire`. The clock gates moved to the leaf level, tried on
 route-6's placement through the clock tree and global route stages, are in
 :doc:`15-clock-gates`. The mutants that survive the bench are worked in
 :doc:`16-mutants`. The time of CI before and after running its steps side by
-side is in :doc:`18-ci-time`.
+side is in :doc:`18-ci-time`. The ECO stage's margins and a trial reroute of
+its changed nets on a copy of route-6 are in :doc:`19-eco-changed-nets`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
