@@ -24,10 +24,10 @@ ORFS_BASE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Settings from the clock tree on stand in config_route.mk, which includes config.mk, so that a change
-# there never redoes a placement. These stages run on eight threads.
+# there never redoes a placement. These stages run on twelve threads.
 ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-    NUM_CORES=8 $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)") DONT_USE_CELLS="$(FLOW_DONT_USE)"
+    NUM_CORES=12 $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)") DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # INPUTS BY STAGE
 # A stage is redone when the content of its inputs changes. Each stamp holds a hash of the inputs and of

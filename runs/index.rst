@@ -193,7 +193,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`15-eco-changed-nets`
+     - :doc:`19-eco-changed-nets`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
