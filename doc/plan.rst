@@ -604,8 +604,10 @@ The outline is the die, 1.4 times as wide as it is tall, with 2.16 um (eight
 rows) between the die and core edges on every side. The core holds the
 standard cells and the macros at 54% utilization (cell and macro area over
 core area). ``scripts/die_size.py`` derives the outline from the synthesized
-cell area. The figures below are from its run on the frozen netlist (the
-synthesis of run route-6, the same netlist as at the RTL freeze).
+cell area. The figures below are from its run on the synthesis of run
+route-7, which has the tag store change made after the RTL freeze. The
+frozen netlist itself (route-6) gave the same die, with 8,709 um\ :sup:`2` of
+cells and 12,913 flops.
 
 .. list-table::
    :header-rows: 1
@@ -613,18 +615,18 @@ synthesis of run route-6, the same netlist as at the RTL freeze).
 
    * - item
      - area
-   * - standard cells after synthesis
-     - 8,709 um\ :sup:`2`
-   * - growth when 12,913 flops are swapped for scan flops
-     - 941 um\ :sup:`2`
+   * - standard cells after synthesis (62,600 cells)
+     - 8,724 um\ :sup:`2`
+   * - growth when 12,888 flops are swapped for scan flops
+     - 940 um\ :sup:`2`
    * - banks, 8 x 16.72 x 42.0 um, and weight table, 16.72 x 21.6 um
      - 5,979 um\ :sup:`2`
    * - total
-     - 15,629 um\ :sup:`2`
+     - 15,643 um\ :sup:`2`
    * - core needed at 54%
-     - 28,944 um\ :sup:`2`
+     - 28,968 um\ :sup:`2`
 
-Solving (1.4h - 4.32)(h - 4.32) = 28,944 gives a die height ``h`` of
+Solving (1.4h - 4.32)(h - 4.32) = 28,968 gives a die height ``h`` of
 147.4 um, which is rounded to whole rows (0.27 um):
 
 .. list-table::
