@@ -879,36 +879,39 @@ the slow corner with the 5% late derate of the constraints:
    * - port driver and trunk buffer at the pin
      - 1
      - 45
-     - 42.0
+     - 32.5
    * - trunk to the root buffer at the centre
      - 2
      - 110
-     - 126.2
+     - 99.7
    * - branch levels to the farthest region
      - 3
      - 95
-     - 119.3
+     - 89.8
    * - lowest branch
      - 1
      - 40
-     - 73.2
+     - 54.7
    * - leaf buffer or gate, and the wire to the register
      - 1
      - 45
-     - 76.1
+     - 60.5
    * - insertion
      -
      - 335
-     - 436.8
+     - 337.2
 
 The 15 ps left to the 350 ps limit is kept for the detailed routes.
-The measured column is the path to the latest register of variant gate4
-(``u_prefetch.u_tags.entry[83].tag_q[5]``, behind a tag store gate) with
-global-route parasitics. It misses the budget by about 100 ps. The root stage
-takes 74 ps to drive the second half of the trunk wire and the first
-branches, the third branch level drives 11 loads after the split below it,
-and the lowest branch and the gate take 73 and 76 ps with the wire to their
-loads. The registers behind leaf buffers are clocked about 40 ps earlier.
+The measured column is the clock path to the latest register of route-7
+(``u_gather.g_pair[1].g_slot[1].g_line[3].stored[51]``, behind a gather line
+gate) on the routed database with extracted parasitics, as the capture path
+of its worst setup check, that is with the early derate of 0.95. With the
+late derate the same stages come to about 373 ps, and route-7's own clock
+check, which takes the late arrival, gives 381.4 ps. The budget is missed at
+the root, which drives the far half of the trunk wire for 59 ps early, and at
+the lowest branch and the gate, which drive 14 and 16 loads (39 and 17 fF)
+with 52 to 55 ps of slew. On route-6's placement the same tree read 436.8 ps
+at global route (run record "Clock gates at the leaf level").
 
 The ring clock is a separate tree from ``ring_clk_in`` on the west edge to the
 ring registers in the west strip and the output flops at the east edge.
