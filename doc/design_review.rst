@@ -231,4 +231,5 @@ Changes after the RTL freeze
        The D inputs keep the state unless the entry pins or is taken, and a
        hit writes back the tag that the entry holds, so every register holds
        the same value in every cycle as before. Covered by the ten bench
-       runs, the lookup pipeline model, and sign-off slack on route-7.
+       runs, the lookup pipeline model, and sign-off slack on route-7, where no
+       tag store gate enable misses setup.

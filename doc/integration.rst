@@ -10,12 +10,12 @@ fill request port on the north edge and its own voxel stream on the south
 edge, and takes ``clk`` from the SoC clock spine at its southwest corner. The
 ports and registers are specified in the Sabzevar-DSC interface document.
 
-Figures below name the run that made them. Route-6 is the last clean build
-(run record "Clean build route-6"), on a die of 203.364 x 145.260 um, and its
-database is not signed off. The outline, the M7, M8 and M9 supply straps and
-the clock tree change in the next run, so the figures of pin position, supply
-strap and clock latency given here for route-6 will change, and the views of
-that run replace them.
+Figures below name the run that made them. Route-7 is the last clean build
+(run record "Clean build route-7"), on a die of 206.388 x 147.420 um, and its
+database is not signed off. Pin offsets, strap positions and clock latencies
+that are given here for route-6, on its die of 203.364 x 145.260 um, are
+replaced by the views of route-7, which ``make views`` builds from its
+database.
 
 
 Abutment and pins
@@ -352,16 +352,18 @@ The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (``flow/pdn.tcl``), which runs in a mesh of M7, M8 and M9 over M5 and M6
 straps and M1 and M2 rails. The M9 straps run north to south across the core,
 VDD and VSS in turn, and the SoC grid connects to them. The block has no
-supply ring. Signals use M1 to M7. In route-6 each net had nine M9 straps,
-1.6 um wide at a pitch of 21.6 um, from y = 2.151 to 143.109 um. The next run
-changes the M7, M8 and M9 straps, and its LEF gives their positions.
+supply ring. Signals use M1 to M7. In route-7 each net has 19 M9 straps,
+1.6 um wide at a pitch of 10.8 um and spanning the core height, with ground
+first at the west edge and power last at the east edge. The LEF gives their
+positions.
 
 The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is measured from
 the block's M9 supply pins. The drops of the levels add, so this 2% is the
 block's share of the SoC's budget, and the SoC grid's drop to the M9 pins must
 fit in what remains. The analysis takes the specification's 4 mW for each
 bank and 2 mW for the weight table, not figures from the macro models. In
-route-6 the drop was 1.78% on VDD and 2.41% on VSS, which misses the limit.
+route-7 the drop was 1.69% on VDD and 1.63% on VSS (route-6, on the earlier
+grid, 1.78% and 2.41%).
 
 
 Hand-off views
@@ -475,4 +477,6 @@ every boundary path agrees within 4.6 ps (run record "Two-instance
 comparison: the port wire of fill_out_data[12]"). The ring rows still rest on
 the forwarded clock's single BUFx2 behind about 2.6 kOhm of wire and read up
 to 4.6 ps apart at SS, and a buffer at each of the two pins would make them
-far less sensitive to the model.
+far less sensitive to the model. On route-7, whose output chains move with
+their port registers, every boundary path agrees within 2.6 ps at SS, TT and
+FF, and the fill bus within 0.6 ps (run record "Clean build route-7").

@@ -118,3 +118,122 @@ From ``5_4_eco.rpt`` (OpenRCX parasitics at each corner, ps):
 The routed database met setup before the ECO stage, so the stage only
 repaired hold and slew. The hold margin of 10 ps left 5.0 ps at FF after the
 reroute, against -0.3 ps on route-6 with a margin of 5 ps.
+
+Whole sign-off run
+------------------
+
+Within ``make -k signoff``, ``signoff run`` ended ``SIGNOFF FAIL``. Its
+pending list had been written before the run from the ECO stage's figures,
+without rows for slack and electrical, and runs/signoff.csv still held
+route-6's figures. signoff/pending was then given those two rows, and
+``signoff run signoff/dsc.toml -D variant=base -j 8 --record`` on the same
+database wrote runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-6
+     - route-7
+   * - setup, mode func, SS
+     - -18.3 ps, 6 endpoints (tag store gate enables)
+     - -4.4 ps, 7 endpoints (from ``vox_ready``)
+   * - hold
+     - -0.3 ps at FF, 1 endpoint
+     - passes, worst +5.0 ps
+   * - slew over 320 ps at SS
+     - 3 pins, up to 329.2 ps
+     - 9 pins, up to 343.0 ps
+   * - clock slew over 60 ps at TT
+     - 13 pins, up to 69.8 ps
+     - 114 pins, up to 85.9 ps
+   * - static IR drop
+     - VDD 1.78%, VSS 2.41%
+     - VDD 1.69%, VSS 1.63%
+   * - DRC, LVS
+     - pass
+     - pass
+   * - power on the workload
+     - 85.5 mW
+     - 82.0 mW
+   * - standard-cell area
+     - 10,677 um2
+     - 10,024 um2
+   * - wire
+     - 491,930 um
+     - 460,620 um
+
+The seven setup misses start at ``vox_ready``, whose input delay of 450 ps
+counts from the register at the mean clock arrival. signoff extracts the
+layout again and finds that register again (``u_prefetch.u_tags.entry[57]``
+at 354.7 ps), while the ECO stage timed the port against the register that
+the clock tree stage had chosen and read +13.0 ps. The path then fans out
+from a BUFx10 to 79 loads of the output FIFO:
+
+.. code-block:: text
+
+   0.3547            input external delay reference (entry[57].count_q[0]/CLK)
+   0.8435 v vox_ready (in)
+   1.0321 v _065506_/Y        OAI21x1
+   1.0813 v place5725/Y       BUFx10    fanout 79
+   1.2472 ^ u_output.g_entry[2].stored[53]/D
+   1.2964 ^ .../CLK behind u_output.g_entry[2].u_gate.u_icg_part_3
+   -0.0044 slack (VIOLATED)
+
+The nine slew misses lie on nets that the ECO stage repaired to 288 ps on
+estimated wires and that came out longer after its reroute. The clock slew
+misses are in the ring registers (worst ``u_ring.u_link.ring_cfg[20]``,
+85.9 ps at TT) and behind tag store gates, where an ICGx5 drives up to 20
+registers; the ring clock enters on ``ring_clk_in`` with no buffer at the
+pin, whose net read 197 ps of slew at SS at global route.
+
+Own checks and the rest of make signoff
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - Vt mix
+     - pass
+     - SLVT 18 of 64,689 cells (0.03%)
+   * - pass-through latency
+     - pass
+     - 152 fill bits, each through exactly three flops
+   * - floorplan
+     - pass
+     - aspect ratio 1.40, utilization 54.10% at the floorplan, 162 pin twins
+       matched, 12,884 scan flops in nine chains
+   * - clock tree
+     - fail
+     - insertion 381.4 ps (350), fill port registers 23.0 ps apart (20);
+       register skew 76.8 ps passes; ring clock insertion 250.6 ps, skew
+       23.4 ps
+   * - scan flush
+     - pass
+     - 12,884 scan flops in nine chains on the final netlist, no wrong state
+       or scan-out bit
+   * - reset check
+     - pass
+     - no control output unknown after reset
+   * - two-instance comparison
+     - pass
+     - every boundary path within 2.6 ps at SS, TT and FF (fill bus within
+       0.6 ps, ring setup 2.55 ps at SS)
+
+Open after route-7
+------------------
+
+- The port budget at ``vox_ready``: the ECO stage should read the SDC again
+  after its own extraction, so that it times ports against the same
+  reference register as signoff.
+- Slew after the ECO reroute: a second repair on extracted parasitics, by
+  sizing in place, would take the nine pins under the limit without another
+  reroute.
+- Clock slew and insertion: a buffer at ``ring_clk_in``, smaller gate
+  groups behind the tag store and a stronger root stage. Each was found from
+  this run's reports and none has been tried.
+- The fill port spread of 23.0 ps: the mirrored branches for the west and
+  east port registers that the plan describes are not built yet.

@@ -194,6 +194,46 @@ its DRC column the detailed router's own count.
      -
      -
      - :doc:`19-eco-changed-nets`
+   * - oldtree
+     - 0cb9be5
+     - global route
+     - -147.8
+     - -2,792
+     - -79.5
+     - 0
+     -
+     -
+     - :doc:`20-route-7`
+   * - route-7
+     - f31c631
+     - detailed placement
+     - +52.5
+     - 0
+     -
+     -
+     -
+     - 9,683
+     - :doc:`20-route-7`
+   * - route-7
+     - f31c631
+     - global route
+     - +6.3
+     - 0
+     - -9.5
+     - 0
+     -
+     -
+     - :doc:`20-route-7`
+   * - route-7
+     - f31c631, from the ECO stage 05d8841
+     - ECO stage, GDS, whole signoff run
+     - -4.4 (func), passes (shift)
+     - -21
+     - +5.0
+     - 0
+     - 0
+     - 10,024
+     - :doc:`20-route-7`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
@@ -211,6 +251,8 @@ route-6's placement through the clock tree and global route stages, are in
 :doc:`15-clock-gates`. The mutants that survive the bench are worked in
 :doc:`16-mutants`. The time of CI before and after running its steps side by
 side is in :doc:`18-ci-time`. The ECO stage's margins and a trial reroute of
-its changed nets on a copy of route-6 are in :doc:`19-eco-changed-nets`.
+its changed nets on a copy of route-6 are in :doc:`19-eco-changed-nets`, and
+the clean build route-7, with the new outline, grid and clock tree, in
+:doc:`20-route-7`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.

@@ -6,34 +6,33 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-6): eight bank macros in four columns and the weight table in the south strip; clock cells in orange, massed over the tag store in the north](runs/routed.png)
+![Routed dsc (run route-7): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
 
-The design is not signed off. `make -k signoff` has run from a clean checkout through GDS, the sign-off command
-and every own check (run route-6, run record "Clean build route-6"). On its final database, signoff ends
-`SIGNOFF OPEN`, with 23 checks passing and ir, slack, clocks and electrical open: setup misses by 18.3 ps at six tag store clock gate enables, hold by 0.3 ps at one scan input,
-three pins are over the slew limit by up to 9 ps, 13 clock pins over the clock slew limit at TT, and the
-static drop on VSS is 2.41% against 2%. The own clock tree check misses insertion, skew and the fill port
-spread. signoff/pending lists each miss. The RTL is frozen at commit
-4374e7f (run record "RTL freeze"): from there an RTL change needs a reason from a report, a review case or a
-failing test.
+The design is not signed off. `make -k signoff` has run from an empty build folder through GDS, the sign-off
+command and every own check (run route-7, run record "Clean build route-7"). On its final database signoff
+ends `SIGNOFF OPEN`: setup misses by 4.4 ps at one input port path, nine pins are over the slew limit by up to
+23 ps, and 114 clock pins are over the clock slew limit at TT. Hold passes at every corner. The own clock tree
+check misses insertion (381.4 ps against 350) and the fill port spread (23.0 ps against 20). signoff/pending
+lists each miss. The RTL was frozen at commit 4374e7f (run record "RTL freeze"); one change followed, to the
+tag store clock gate enables (row R18 of the design review).
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | -18.3 ps worst setup slack in mode func after the ECO stage (6 endpoints, tag store clock gate enables); mode shift passes | route-6, signoff |
-| hold at every corner | no negative slack | -0.3 ps at FF after the ECO stage (1 endpoint) | route-6, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,357 after synthesis, 67,213 logic cells after the ECO stage with hold and clock buffers | route-6 |
+| core clock at SS | 1.0 GHz | -4.4 ps worst setup slack in mode func (7 endpoints, from `vox_ready`); mode shift passes | route-7, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF | route-7, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,600 after synthesis | route-7 |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 203.364 x 145.260 um, 55.8% at the floorplan, 59% routed | route-6 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation; signoff's DRC passes | route-6, signoff drc |
-| SLVT share | at most 28% of cells | 0.65% (435 of 67,213 cells) | route-6 |
-| clock insertion and skew | at most 350 ps and 80 ps | 486.7 ps and 91.8 ps among the registers (missed) | route-6 |
-| port register latency, west and east | within 20 ps | 26.5 ps (missed) | route-6 |
-| static IR drop | at most 2% per rail | VDD 1.78%, VSS 2.41% (missed) | route-6, signoff ir |
-| power | | 85.5 mW on the resident workload | route-6, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 4.6 ps on every boundary path at each corner | route-6 database, views of this commit |
+| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-7 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-7, signoff drc |
+| SLVT share | at most 28% of cells | 0.03% (18 of 64,689 cells) | route-7 |
+| clock insertion and skew | at most 350 ps and 80 ps | 381.4 ps (missed) and 76.8 ps among the registers | route-7 |
+| port register latency, west and east | within 20 ps | 23.0 ps (missed) | route-7 |
+| static IR drop | at most 2% per rail | VDD 1.69%, VSS 1.63% (estimates: the SRAM power is taken from the specification) | route-7, signoff ir |
+| power | | 82.0 mW on the resident workload (estimate, typical-only SRAM models) | route-7, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 2.6 ps on every boundary path at each corner (fill bus within 0.6 ps) | route-7 |
 
 ## Layout of the repository
 
@@ -91,34 +90,35 @@ OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with KLayout's module 
 ## Status
 
 Closed:
-- Specification, interface, integration notes and review table (doc/), with the cases of both reviews.
+- Specification, interface, integration notes and review table (doc/), with the cases of both reviews and the
+  change after the RTL freeze.
 - Reference model and vectors; protocol models of the fill messages and the lookup pipeline.
-- Full RTL at N = 4, frozen at 4374e7f. The ten bench runs pass, coverage is 99.6% of lines and 99.3% of
-  branches, and mutants pass their bars; the bench passes on the synthesized and the final netlists.
-  Three mutants survive (a reset term of a filter clock gate enable, and two extra waits in the prefetcher).
-  Over the bench runs, a cycle-by-cycle comparison of the ports finds none of them changing a port value that
-  the interface defines (run record "Mutant survivors"), and the specification gives the reason for each.
-- Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, clock tree with our
-  own trunk, SRAM taps and leaf balance, global and detailed routing with no violation, the ECO stage, GDS.
-- `make -k signoff` from a clean checkout through GDS, signoff, the own checks, the views and the two-instance
-  comparison (run route-6).
-- signoff passes design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings, placement,
-  macros, grid, routing, power, lvs, corners, parasitics, constrained, exceptions, sdc, drc, rtl and goals
-  on route-6.
-- Own checks on route-6: scan flush through the nine chains, four-state reset check, Vt mix, pass-through
-  latency, floorplan and pin twins pass. The clock tree check and the two-instance comparison miss (below).
+- Full RTL at N = 4. The ten bench runs pass, coverage is 99.6% of lines and 99.3% of branches, and mutants pass
+  their bars; the bench passes on the synthesized and the final netlists. Three mutants survive (a reset term of
+  a filter clock gate enable, and two extra waits in the prefetcher). Over the bench runs, a cycle-by-cycle
+  comparison of the ports finds none of them changing a port value that the interface defines (run record
+  "Mutant survivors"), and the specification gives the reason for each.
+- Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, a clock tree with our
+  own trunk, leaf-level clock gates, SRAM taps and leaf balance, global and detailed routing with no violation,
+  the ECO stage, GDS.
+- `make -k signoff` from an empty build folder through GDS, signoff, the own checks, the views and the
+  two-instance comparison (run route-7).
+- On route-7, signoff passes every check but slack, electrical and clocks; hold passes at every corner, and the
+  static IR drop is 1.69% on VDD and 1.63% on VSS.
+- Own checks on route-7: scan flush through the nine chains, four-state reset check, Vt mix, pass-through latency,
+  floorplan and pin twins pass, and so does the register skew of the clock tree check. The two-instance comparison agrees within 2.6 ps on every
+  boundary path at SS, TT and FF (limit 5).
 
 Open (each is a row in signoff/pending):
-- Setup: -18.3 ps at SS at six tag store clock gate enables. The gates are clocked at 293 ps and the tag
-  compare registers at 446 ps, so the compare and its enable buffers (46 and 57 loads) have 850 ps. This needs
-  a later gate clock, an earlier compare register or an enable register, not more repair.
-- Hold: -0.3 ps at FF at one scan input. The ECO stage repaired it to its 5 ps margin on estimated parasitics,
-  and its full reroute took the rest. The stage now repairs hold to 10 ps, and slew and capacitance 10% below
-  their limits (run record "ECO stage margins and a reroute of the changed nets"); no whole run has used it yet.
-- Slew: three pins over 320 ps at SS, up to 329.2 ps; 13 clock pins over 60 ps at TT, up to 69.8 ps.
-- Static IR drop on VSS: 2.41%, rising towards the east edge; VDD reads 1.78%. Route-4's grid, with stacked
-  vias from M5 to M8 in place of the M7 straps, read 1.81%. The cause is not yet traced.
-- Clock tree: insertion 486.7 ps (350), register skew 91.8 ps (80) and fill port registers 26.5 ps apart (20).
-- Two-instance comparison: on route-6's database, with the views of this commit, every boundary path agrees
-  within 4.6 ps (fill bits within 2.7 ps, ring rows up to 4.6 ps at SS). The port register move of this commit
-  (output buffers and inverters go with the register) has not yet been through a full run.
+- Setup: -4.4 ps at SS on seven paths from `vox_ready` into the output FIFO. The port budget counts from the
+  register at the mean clock arrival. The ECO stage timed it against the register that the clock tree stage had
+  chosen, and read +13.0 ps, while signoff finds that register again on its own extraction.
+- Slew: nine pins over 320 ps at SS, up to 343 ps. The ECO stage repairs slew to 288 ps on estimated wires, and
+  these nets came out longer after its reroute.
+- Clock slew: 114 of 12,888 clock pins over 60 ps at TT, up to 85.9 ps, in the ring registers and behind tag store
+  gates, where a gate drives up to 20 registers.
+- Clock tree: insertion 381.4 ps (350) and fill port registers 23.0 ps apart (20). The root stage takes about
+  68 ps behind the two-buffer trunk, and a gate-level leaf 40 to 75 ps.
+- CI takes about 30 minutes against the aim of 20; global placement alone is 7 to 11 of them (run record "CI
+  time").
+- Release 1.0 has not been made, since signoff is open.
