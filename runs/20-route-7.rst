@@ -127,7 +127,8 @@ pending list had been written before the run from the ECO stage's figures,
 without rows for slack and electrical, and runs/signoff.csv still held
 route-6's figures. signoff/pending was then given those two rows, and
 ``signoff run signoff/dsc.toml -D variant=base -j 8 --record`` on the same
-database wrote runs/signoff.csv.
+database wrote runs/signoff.csv. That run ended ``SIGNOFF OPEN``, with 25
+checks passing and slack, clocks and electrical open.
 
 .. list-table::
    :header-rows: 1

@@ -4,17 +4,17 @@ dsc,bench_range_lanes,4
 dsc,bench_resident_cycles_per_voxel,16
 dsc,bench_resident_end_ns,70680.5
 dsc,bench_resident_start_ns,49176.5
-dsc,cell_area_um2,10677.1
-dsc,core_area_um2,28053.3
-dsc,die_area_um2,29540.7
+dsc,cell_area_um2,10024.4
+dsc,core_area_um2,28915.9
+dsc,die_area_um2,30425.7
 dsc,excepted_endpoints,1608
 dsc,exceptions,7
-dsc,hold_slack_ns,-0.000305
+dsc,hold_slack_ns,0.005039
 dsc,max_delays_ns,1
 dsc,period_ns,1
-dsc,power_mw,85.4886
+dsc,power_mw,82.022
 dsc,resident_lane_cycles_per_voxel,64
-dsc,setup_slack_ns,-0.018266
-dsc,synth_cells,62357
-dsc,timed_endpoints,67266
-dsc,wire_length_um,491929
+dsc,setup_slack_ns,-0.004438
+dsc,synth_cells,62591
+dsc,timed_endpoints,67797
+dsc,wire_length_um,460622
