@@ -38,12 +38,24 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # Setup and hold are repaired on the routed database with OpenRCX parasitics at both corners. Hold keeps
 # 10 ps over the 8 ps uncertainty: 5 ps because flat timing of a block inside its top read 4 to 6 ps worse
 # than the block alone, and 5 ps because the full reroute moved the worst hold endpoint of route-6 by 5.4 ps
-# at FF. Setup keeps 5 ps because the repaired nets are timed on global-route estimates until they are
-# extracted again. Slew and capacitance are repaired to 10% below their limits for the same reason.
-export ECO_SETUP_MARGIN = 5
+# at FF. Setup keeps 15 ps: route-7's reroute took 5.8 ps from the worst path, and the repaired nets are
+# timed on global-route estimates until they are extracted again. Slew and capacitance are repaired to 10%
+# below their limits for the same reason. After the reroute, cells on paths below 3 ps become SLVT.
+export ECO_SETUP_MARGIN = 15
+export ECO_SWAP_MARGIN = 3
 export ECO_HOLD_MARGIN = 10
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# The Liberty's max_transition for data pins, the specification's clock slew limit (at the typical corner),
+# and the buffer that takes the farther half of a data net over its slew target.
+export ECO_SLEW_LIMIT = 320
+export ECO_CLOCK_SLEW_LIMIT = 60
+export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# The clock slew limit holds at the typical corner, so the ECO stage times that corner too.
+ifeq ($(RUN_LOG_NAME_STEM),5_4_eco)
+export CORNERS = slow fast typical
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+endif
 
 # FINISH
 # No metal fill: the platform has no fill rules and its deck no density rule. Filler and decap cells close

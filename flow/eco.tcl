@@ -7,7 +7,25 @@ set block [ord::get_db_block]
 set summary_file $::env(REPORTS_DIR)/5_4_eco.rpt
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir net_names.tcl]
+source [file join $flow_dir eco_split.tcl]
 name_nets_apart eco.tcl
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival, which the SDC finds on the timing
+# that is loaded when it is read. The copy written at the clock tree stage holds the register chosen on
+# placement estimates there, and route-7's ECO timed vox_ready against it at +13.0 ps, where sign-off, which
+# reads the SDC on its own extraction, found -4.4 ps. The SDC is therefore read again on each extraction.
+set ::clock_tree_built 1
+proc constrain {} {
+    uplevel #0 [list source $::env(DSC_SDC)]
+    set_propagated_clock [all_clocks]
+}
+
+# SLEW TARGETS (ps)
+# Clock pins are held to their limit at the typical corner, data pins to theirs at the slow corner, each with
+# the stage's margin.
+set clock_slew_target [expr {$::env(ECO_CLOCK_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set data_slew_target [expr {$::env(ECO_SLEW_LIMIT) * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 
 # STEP TIMES
 set step_times {}
@@ -108,9 +126,18 @@ timed_step "extract before" {
     extract_corners 5_3_fillcell
 }
 timed_step "report before" {
+    constrain
     timing_row "routed, before ECO"
     set stage 5_3_fillcell
     source [file join $flow_dir stage_report.tcl]
+}
+
+# NETS OVER THEIR SLEW TARGET, AS EXTRACTED
+timed_step "find slew misses" {
+    set clock_slew_nets [eco_clock_slew_nets [sta::find_scene typical] $clock_slew_target]
+    set data_slew_nets [eco_data_slew_nets [sta::find_scene slow] $data_slew_target]
+    puts "eco.tcl: [dict size $clock_slew_nets] clock nets over $clock_slew_target ps at typical,\
+        [dict size $data_slew_nets] data nets over $data_slew_target ps at slow"
 }
 
 # SNAPSHOT
@@ -169,10 +196,26 @@ timed_step "start incremental route" {
     global_route -start_incremental
 }
 
+# CLOCK SLEW
+# Route-7 had 114 clock pins over 60 ps at the typical corner, on the ring's one leaf net of 31 registers
+# across 134 um, on four nets above the leaves with 12 to 16 loads over 30 to 40 um, and on tag store gates
+# with 13 registers over 45 to 70 um. Their drivers' own slews were 33 to 61 ps, so most of the slew is in
+# the wire. Each such net is split between copies of its driver (eco_split.tcl).
+timed_step "split clock nets" {
+    set clock_copies 0
+    set index 0
+    dict for {name slew} $clock_slew_nets {
+        incr clock_copies [eco_split_clock_net $name $slew $clock_slew_target $index]
+        incr index
+    }
+    puts "eco.tcl: $clock_copies driver copies on [dict size $clock_slew_nets] clock nets"
+}
+
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
 }
+constrain
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -186,6 +229,23 @@ timed_step "repair design" {
     repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 }
 timing_row "after design repair, estimated"
+
+# DATA SLEW
+# The resizer times the nets that it may change on placement estimates. Route-7's net _025511_ (an INVx8 to
+# 14 loads over 65 x 34 um) read 344 ps as extracted and passed repair on its estimate. Each net that was over
+# the target as extracted and that repair left as it was gets a buffer for its farther half.
+timed_step "split data nets" {
+    set data_buffers 0
+    set index 0
+    dict for {name pins} $data_slew_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [eco_net_pins $net] eq $pins} {
+            incr data_buffers [eco_split_data_net $name $::env(ECO_SLEW_BUFFER) $index]
+        }
+        incr index
+    }
+    puts "eco.tcl: $data_buffers buffers on [dict size $data_slew_nets] data nets over the target as extracted"
+}
 
 timed_step "repair setup" {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
@@ -378,9 +438,51 @@ timed_step "extract after" {
     restore_wires $final_wires
 }
 timed_step "report after" {
+    constrain
     timing_row "after ECO"
     set stage 5_4_eco
     source [file join $flow_dir stage_report.tcl]
+}
+
+# THRESHOLD SWAPS
+# What the reroute took back is mended without new routing: a cell on a path below the setup margin, or a
+# driver of a pin over its slew limit, becomes its SLVT twin, which has the same layout but for the implant.
+proc worst_setup {} {
+    set worst {}
+    foreach corner $::env(CORNERS) {
+        lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    }
+    return [tcl::mathfunc::min {*}$worst]
+}
+timed_step "threshold swaps" {
+    set swaps 0
+    for {set round 1} {$round <= 5 && [worst_setup] < $::env(ECO_SWAP_MARGIN)} {incr round} {
+        set done 0
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $::env(ECO_SWAP_MARGIN) -sort_by_slack] {
+            foreach pin [[$path_end path] pins] {
+                if {[sta::pin_direction $pin] eq "output" && ![$pin is_top_level_port]} {
+                    incr done [eco_swap_to_slvt [get_full_name [$pin instance]]]
+                }
+            }
+        }
+        incr swaps $done
+        if {!$done} {
+            break
+        }
+    }
+    set slew_swaps 0
+    dict for {name pins} [eco_data_slew_nets [sta::find_scene slow] $::env(ECO_SLEW_LIMIT)] {
+        incr slew_swaps [eco_swap_to_slvt [[[eco_driver [$block findNet $name]] getInst] getName]]
+    }
+    puts "eco.tcl: $swaps cells to SLVT for setup, $slew_swaps drivers for slew"
+}
+timing_row "after threshold swaps"
+
+# LEFT OVER
+timed_step "slew left" {
+    set clock_slew_left [dict size [eco_clock_slew_nets [sta::find_scene typical] $::env(ECO_CLOCK_SLEW_LIMIT)]]
+    set data_slew_left [dict size [eco_data_slew_nets [sta::find_scene slow] $::env(ECO_SLEW_LIMIT)]]
 }
 
 # SUMMARY
@@ -391,6 +493,11 @@ puts $channel [join $timing_rows \n]
 puts $channel "\nmargins: setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGIN) ps,\
     slew $::env(ECO_SLEW_MARGIN)%, capacitance $::env(ECO_CAP_MARGIN)%"
 puts $channel $cell_line
+puts $channel "clock nets split: [dict size $clock_slew_nets] over $clock_slew_target ps at typical, $clock_copies driver copies"
+puts $channel "data nets split: $data_buffers buffers for [dict size $data_slew_nets] nets over $data_slew_target ps at slow"
+puts $channel "threshold swaps after the reroute: $swaps for setup, $slew_swaps for slew"
+puts $channel "left over the limits: $clock_slew_left clock nets over $::env(ECO_CLOCK_SLEW_LIMIT) ps at typical,\
+    $data_slew_left data nets over $::env(ECO_SLEW_LIMIT) ps at slow"
 puts $channel "SLVT: before $slvt_before, after [slvt_share]"
 puts $channel $net_line
 puts $channel "antenna diodes added: $diodes"
