@@ -46,8 +46,10 @@ test:
 # see every miss in one pass.
 signoff: signoff-run own-checks scan-flush reset-check views two-instance
 
+# SIGNOFF_FLAGS="--release --record" makes the closing run the release run as well.
+SIGNOFF_FLAGS ?=
 signoff-run: finish
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) --out build/signoff/dsc
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc
 
 own-checks scan-flush views: finish
 

@@ -51,10 +51,12 @@ export ECO_CAP_MARGIN = 10
 export ECO_SLEW_LIMIT = 320
 export ECO_CLOCK_SLEW_LIMIT = 60
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
-# The clock slew limit holds at the typical corner, so the ECO stage times that corner too.
-ifeq ($(RUN_LOG_NAME_STEM),5_4_eco)
+# The clock slew limit holds at the typical corner, so the ECO stage times that corner too. ECO_ROUND comes
+# from the stage's command line.
+ifneq ($(filter 5_4_eco_%,$(RUN_LOG_NAME_STEM)),)
 export CORNERS = slow fast typical
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ECO_ROUND
 endif
 
 # FINISH

@@ -1,10 +1,21 @@
 utl::set_metrics_stage "eco__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# ROUNDS
+# The first round starts from the routed database, and each later one from the round before it.
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+    set input 5_3_fillcell
+    load_design 5_3_fillcell.odb 5_1_grt.sdc
+} else {
+    set input 5_4_eco_[expr {$round - 1}]
+    load_design $input.odb $input.sdc
+}
+set output 5_4_eco_$round
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set summary_file $::env(REPORTS_DIR)/5_4_eco.rpt
+set summary_file $::env(REPORTS_DIR)/$output.rpt
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir net_names.tcl]
 source [file join $flow_dir eco_split.tcl]
@@ -123,12 +134,12 @@ proc slvt_share {} {
 set slvt_before [slvt_share]
 timed_step "extract before" {
     set routed_wires [copy_wires]
-    extract_corners 5_3_fillcell
+    extract_corners $input
 }
 timed_step "report before" {
     constrain
     timing_row "routed, before ECO"
-    set stage 5_3_fillcell
+    set stage $input
     source [file join $flow_dir stage_report.tcl]
 }
 
@@ -200,22 +211,36 @@ timed_step "start incremental route" {
 # Route-7 had 114 clock pins over 60 ps at the typical corner, on the ring's one leaf net of 31 registers
 # across 134 um, on four nets above the leaves with 12 to 16 loads over 30 to 40 um, and on tag store gates
 # with 13 registers over 45 to 70 um. Their drivers' own slews were 33 to 61 ps, so most of the slew is in
-# the wire. Each such net is split between copies of its driver (eco_split.tcl).
-timed_step "split clock nets" {
-    set clock_copies 0
-    set index 0
-    dict for {name slew} $clock_slew_nets {
-        incr clock_copies [eco_split_clock_net $name $slew $clock_slew_target $index]
-        incr index
+# the wire. In the first round each such net is split between copies of its driver (eco_split.tcl). The new
+# nets are timed on estimates until the next extraction, which put a gate copy 20 ps later than its
+# original on route-8 and broke hold inside tag store entries, so later rounds only size drivers up.
+set clock_copies 0
+if {$round == 1} {
+    timed_step "split clock nets" {
+        set index 0
+        dict for {name slew} $clock_slew_nets {
+            incr clock_copies [eco_split_clock_net $name $slew $clock_slew_target $index]
+            incr index
+        }
+        puts "eco.tcl: $clock_copies driver copies on [dict size $clock_slew_nets] clock nets"
     }
-    puts "eco.tcl: $clock_copies driver copies on [dict size $clock_slew_nets] clock nets"
 }
 
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_3_fillcell.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
 }
 constrain
+
+set clock_resized 0
+if {$round > 1} {
+    timed_step "size clock drivers" {
+        dict for {name slew} $clock_slew_nets {
+            incr clock_resized [eco_size_clock_driver $name $clock_slew_target [sta::find_scene typical]]
+        }
+        puts "eco.tcl: $clock_resized clock drivers sized up on [dict size $clock_slew_nets] clock nets"
+    }
+}
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -379,11 +404,11 @@ set arguments [expr {
     [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] ? $::env(DETAILED_ROUTE_ARGS) :
     [concat $additional_args {-drc_report_iter_step 5}]
 }]
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${output}_drc.rpt
 set route_args [concat [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log] $arguments]
 
 proc route_detailed {} {
-    tee -file $::env(LOG_DIR)/5_4_eco_drt.log route_detailed_once
+    tee -file $::env(LOG_DIR)/${::output}_drt.log route_detailed_once
 }
 proc route_detailed_once {} {
     detailed_route {*}$::route_args
@@ -409,7 +434,7 @@ timed_step "antennas" {
             incr iteration
         }
     }
-    check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+    check_antennas -report_file $::env(REPORTS_DIR)/${output}_antennas.log
     set diodes [expr {[llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] *DIODE*]]
         - $diodes_before}]
 }
@@ -434,13 +459,13 @@ timed_step "fillers" {
 # AFTER
 timed_step "extract after" {
     set final_wires [copy_wires]
-    extract_corners 5_4_eco
+    extract_corners $output
     restore_wires $final_wires
 }
 timed_step "report after" {
     constrain
     timing_row "after ECO"
-    set stage 5_4_eco
+    set stage $output
     source [file join $flow_dir stage_report.tcl]
 }
 
@@ -493,7 +518,8 @@ puts $channel [join $timing_rows \n]
 puts $channel "\nmargins: setup $::env(ECO_SETUP_MARGIN) ps, hold $::env(ECO_HOLD_MARGIN) ps,\
     slew $::env(ECO_SLEW_MARGIN)%, capacitance $::env(ECO_CAP_MARGIN)%"
 puts $channel $cell_line
-puts $channel "clock nets split: [dict size $clock_slew_nets] over $clock_slew_target ps at typical, $clock_copies driver copies"
+puts $channel "round $round, from $input"
+puts $channel "clock nets over $clock_slew_target ps at typical: [dict size $clock_slew_nets], $clock_copies driver copies, $clock_resized drivers sized up"
 puts $channel "data nets split: $data_buffers buffers for [dict size $data_slew_nets] nets over $data_slew_target ps at slow"
 puts $channel "threshold swaps after the reroute: $swaps for setup, $slew_swaps for slew"
 puts $channel "left over the limits: $clock_slew_left clock nets over $::env(ECO_CLOCK_SLEW_LIMIT) ps at typical,\
@@ -511,10 +537,22 @@ set channel [open $summary_file]
 puts [read $channel]
 close $channel
 
+# MISSES
+# The stage runs another round while any of these is left.
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+set channel [open $::env(RESULTS_DIR)/$output.misses w]
+if {$setup_misses + $hold_misses + $clock_slew_left + $data_slew_left == 0} {
+    puts $channel "misses: none"
+} else {
+    puts $channel "misses: setup $setup_misses, hold $hold_misses, clock slew $clock_slew_left, data slew $data_slew_left"
+}
+close $channel
+
 if {$drc_count > 0} {
-    write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
+    write_db $::env(RESULTS_DIR)/$output-failed.odb
     error "eco.tcl: $drc_count routing violations remain, see $drc_report"
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/$output.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/$output.sdc

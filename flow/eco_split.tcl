@@ -206,3 +206,28 @@ proc eco_swap_to_slvt {inst_name} {
     replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$twin] 0]
     return 1
 }
+
+# CLOCK DRIVER SIZES
+# A clock net's driver goes up its ladder one size at a time until the worst load's slew at the corner meets
+# the target or the ladder ends. The net keeps its extracted parasitics, so each step is timed as routed.
+proc eco_size_clock_driver {name target scene} {
+    set net [$::block findNet $name]
+    set driver [[eco_driver $net] getInst]
+    if {![regexp {^(BUF|ICG)x([0-9a-z]+)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind size flavour]} {
+        return 0
+    }
+    set ladder [dict get {BUF {2 3 4f 6f 8 10 12f 16f 24} ICG {1 2 3 4 5}} $kind]
+    set sized 0
+    foreach next [lrange $ladder [expr {[lsearch -exact $ladder $size] + 1}] end] {
+        set worst 0.0
+        foreach iterm [eco_loads $net] {
+            set worst [expr {max($worst, [eco_pin_slew [eco_sta_pin $iterm] $scene])}]
+        }
+        if {$worst <= $target} {
+            break
+        }
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */${kind}x${next}_$flavour] 0]
+        set sized 1
+    }
+    return $sized
+}

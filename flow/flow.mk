@@ -76,7 +76,7 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.hash flow-hash-force
 	$(call stage_hash,$(call route_settings,DETAILED ROUTE); sha256sum $(FLOW_STAMPS)/grt.hash)
 
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-hash-force
-	$(call stage_hash,$(call route_settings,ECO); sha256sum $(ECO_INPUTS) $(FLOW_STAMPS)/route.hash)
+	$(call stage_hash,$(call route_settings,ECO); echo "rounds $(ECO_ROUNDS)"; sha256sum $(ECO_INPUTS) $(FLOW_STAMPS)/route.hash)
 
 $(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/eco.hash flow-hash-force
 	$(call stage_hash,$(call route_settings,FINISH); sha256sum $(FINISH_INPUTS) $(FLOW_STAMPS)/eco.hash)
@@ -115,12 +115,23 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_RESULTS)/5_
 	rm -f $@
 	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
-# Timing repair on the routed database. ORFS runs eco.tcl with its own environment and scripts, and the
-# stage fails unless both results are written.
+# Timing repair on the routed database, in rounds that each end with a full reroute and extraction. ORFS
+# runs eco.tcl with its own environment and scripts. Another round follows while the last one leaves a setup,
+# hold or slew miss on its extracted parasitics, up to ECO_ROUNDS, and the last round's database is the
+# stage's result.
+ECO_ROUNDS := 3
 $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/eco.hash | $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -s $(FLOW_RESULTS)/5_route.odb && test -s $(FLOW_RESULTS)/5_route.sdc
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco_*
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	    $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round; \
+	    test -s $(FLOW_RESULTS)/5_4_eco_$$round.odb; \
+	    test -s $(FLOW_RESULTS)/5_4_eco_$$round.sdc; \
+	    cat $(FLOW_RESULTS)/5_4_eco_$$round.misses; \
+	    last=$$round; \
+	    if grep -q '^misses: none' $(FLOW_RESULTS)/5_4_eco_$$round.misses; then break; fi; \
+	done; \
+	cp $(FLOW_RESULTS)/5_4_eco_$$last.sdc $(FLOW_RESULTS)/5_route.sdc; \
+	cp $(FLOW_RESULTS)/5_4_eco_$$last.odb $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds &: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
