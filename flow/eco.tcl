@@ -149,6 +149,15 @@ timed_step "find slew misses" {
     set data_slew_nets [eco_data_slew_nets [sta::find_scene slow] $data_slew_target]
     puts "eco.tcl: [dict size $clock_slew_nets] clock nets over $clock_slew_target ps at typical,\
         [dict size $data_slew_nets] data nets over $data_slew_target ps at slow"
+    set clock_sizes [dict create]
+    if {$round > 1} {
+        dict for {name slew} $clock_slew_nets {
+            set size [eco_clock_driver_size $name $clock_slew_target [sta::find_scene typical]]
+            if {$size ne ""} {
+                dict set clock_sizes [[[eco_driver [$block findNet $name]] getInst] getName] $size
+            }
+        }
+    }
 }
 
 # SNAPSHOT
@@ -215,6 +224,15 @@ timed_step "start incremental route" {
 # nets are timed on estimates until the next extraction, which put a gate copy 20 ps later than its
 # original on route-8 and broke hold inside tag store entries, so later rounds only size drivers up.
 set clock_copies 0
+set clock_resized [dict size $clock_sizes]
+if {$round > 1} {
+    timed_step "size clock drivers" {
+        dict for {name size} $clock_sizes {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$size] 0]
+        }
+        puts "eco.tcl: $clock_resized clock drivers sized up on [dict size $clock_slew_nets] clock nets"
+    }
+}
 if {$round == 1} {
     timed_step "split clock nets" {
         set index 0
@@ -231,16 +249,6 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
 }
 constrain
-
-set clock_resized 0
-if {$round > 1} {
-    timed_step "size clock drivers" {
-        dict for {name slew} $clock_slew_nets {
-            incr clock_resized [eco_size_clock_driver $name $clock_slew_target [sta::find_scene typical]]
-        }
-        puts "eco.tcl: $clock_resized clock drivers sized up on [dict size $clock_slew_nets] clock nets"
-    }
-}
 
 set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

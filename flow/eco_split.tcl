@@ -208,16 +208,18 @@ proc eco_swap_to_slvt {inst_name} {
 }
 
 # CLOCK DRIVER SIZES
-# A clock net's driver goes up its ladder one size at a time until the worst load's slew at the corner meets
-# the target or the ladder ends. The net keeps its extracted parasitics, so each step is timed as routed.
-proc eco_size_clock_driver {name target scene} {
+# A clock net's driver is tried up its ladder one size at a time until the worst load's slew at the corner
+# meets the target or the ladder ends, on the extracted parasitics, and is then put back. The size found is
+# returned, or nothing, and is set later, before the parasitics are estimated again.
+proc eco_clock_driver_size {name target scene} {
     set net [$::block findNet $name]
     set driver [[eco_driver $net] getInst]
-    if {![regexp {^(BUF|ICG)x([0-9a-z]+)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> kind size flavour]} {
-        return 0
+    set original [[$driver getMaster] getName]
+    if {![regexp {^(BUF|ICG)x([0-9a-z]+)_(ASAP7_75t_.*)$} $original -> kind size flavour]} {
+        return ""
     }
     set ladder [dict get {BUF {2 3 4f 6f 8 10 12f 16f 24} ICG {1 2 3 4 5}} $kind]
-    set sized 0
+    set chosen ""
     foreach next [lrange $ladder [expr {[lsearch -exact $ladder $size] + 1}] end] {
         set worst 0.0
         foreach iterm [eco_loads $net] {
@@ -226,8 +228,9 @@ proc eco_size_clock_driver {name target scene} {
         if {$worst <= $target} {
             break
         }
-        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */${kind}x${next}_$flavour] 0]
-        set sized 1
+        set chosen ${kind}x${next}_$flavour
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$chosen] 0]
     }
-    return $sized
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$original] 0]
+    return $chosen
 }
