@@ -489,7 +489,7 @@ proc worst_setup {} {
 }
 timed_step "threshold swaps" {
     set swaps 0
-    for {set round 1} {$round <= 5 && [worst_setup] < $::env(ECO_SWAP_MARGIN)} {incr round} {
+    for {set pass 1} {$pass <= 5 && [worst_setup] < $::env(ECO_SWAP_MARGIN)} {incr pass} {
         set done 0
         foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
                 -slack_max $::env(ECO_SWAP_MARGIN) -sort_by_slack] {
