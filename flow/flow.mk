@@ -43,6 +43,7 @@ CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_gates.tcl flow/clock_tree_fi
     flow/stage_report.tcl
 GRT_INPUTS = flow/global_route_finish.tcl flow/stage_report.tcl
 ECO_INPUTS = flow/eco.tcl flow/eco_split.tcl flow/net_names.tcl flow/stage_report.tcl
+SWAP_INPUTS = flow/hold_swap.tcl flow/eco_split.tcl
 FINISH_INPUTS = flow/final_report_prepare.tcl flow/net_names.tcl flow/final_report_finish.tcl flow/stage_report.tcl
 
 # Each later stage hashes only its own section of config_route.mk.
@@ -78,8 +79,11 @@ $(FLOW_STAMPS)/route.hash: $(FLOW_STAMPS)/grt.hash flow-hash-force
 $(FLOW_STAMPS)/eco.hash: $(FLOW_STAMPS)/route.hash flow-hash-force
 	$(call stage_hash,$(call route_settings,ECO); echo "rounds $(ECO_ROUNDS)"; sha256sum $(ECO_INPUTS) $(FLOW_STAMPS)/route.hash)
 
-$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/eco.hash flow-hash-force
-	$(call stage_hash,$(call route_settings,FINISH); sha256sum $(FINISH_INPUTS) $(FLOW_STAMPS)/eco.hash)
+$(FLOW_STAMPS)/swap.hash: $(FLOW_STAMPS)/eco.hash flow-hash-force
+	$(call stage_hash,sha256sum $(SWAP_INPUTS) $(FLOW_STAMPS)/eco.hash)
+
+$(FLOW_STAMPS)/finish.hash: $(FLOW_STAMPS)/swap.hash flow-hash-force
+	$(call stage_hash,$(call route_settings,FINISH); sha256sum $(FINISH_INPUTS) $(FLOW_STAMPS)/swap.hash)
 
 # STAGES
 # The floorplan takes the SDC afresh, in place of the copy that synthesis made.
@@ -120,8 +124,8 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_STAMPS)/route.hash | $(FLOW_RESULTS)/5_
 # hold or slew miss on its extracted parasitics, up to ECO_ROUNDS, and the last round's database is the
 # stage's result.
 ECO_ROUNDS := 3
-$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/eco.hash | $(FLOW_RESULTS)/5_3_fillcell.odb
-	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/5_4_eco_*
+$(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc &: $(FLOW_STAMPS)/eco.hash | $(FLOW_RESULTS)/5_3_fillcell.odb
+	rm -f $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_4_eco_*
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
 	    $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round; \
 	    test -s $(FLOW_RESULTS)/5_4_eco_$$round.odb; \
@@ -130,8 +134,15 @@ $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/eco.ha
 	    last=$$round; \
 	    if grep -q '^misses: none' $(FLOW_RESULTS)/5_4_eco_$$round.misses; then break; fi; \
 	done; \
-	cp $(FLOW_RESULTS)/5_4_eco_$$last.sdc $(FLOW_RESULTS)/5_route.sdc; \
-	cp $(FLOW_RESULTS)/5_4_eco_$$last.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco_$$last.sdc $(FLOW_RESULTS)/5_4_eco.sdc; \
+	cp $(FLOW_RESULTS)/5_4_eco_$$last.odb $(FLOW_RESULTS)/5_4_eco.odb
+
+# Hold left by the last round's reroute is mended by threshold swaps, which need no routing.
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc &: $(FLOW_STAMPS)/swap.hash | $(FLOW_RESULTS)/5_4_eco.odb
+	rm -f $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=5_5_hold_swap
+	test -s $(FLOW_RESULTS)/5_route.odb
+	test -s $(FLOW_RESULTS)/5_route.sdc
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds &: $(FLOW_STAMPS)/finish.hash | $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds
