@@ -15,7 +15,18 @@ set summary_file $::env(REPORTS_DIR)/5_5_hold_swap.rpt
 # CONSTRAINTS AND PARASITICS
 # The SDC is read again on the extracted timing, as in the ECO stage, so that port budgets count from the
 # same reference register as sign-off.
+# OpenRCX reorders the wires that it extracts, and the GDS written from such a database lacked 14 M2
+# wires that the database held (route-8), so the wires are put back from copies once STA has read the SPEF.
 set ::clock_tree_built 1
+set wires [dict create]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set copy [odb::dbWire_create $block 0]
+        $copy append $wire
+        dict set wires [$net getName] $copy
+    }
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_5_hold_swap.spef
@@ -23,6 +34,13 @@ write_spef $spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
+}
+dict for {name copy} $wires {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+    $net destroyParasitics
 }
 source $::env(DSC_SDC)
 set_propagated_clock [all_clocks]
