@@ -46,7 +46,8 @@ test:
 # see every miss in one pass.
 signoff: signoff-run own-checks scan-flush reset-check views two-instance
 
-# SIGNOFF_FLAGS="--release --record" makes the closing run the release run as well.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv. signoff refuses --release in the same run, since a release
+# compares its figures with that record, so the release is a later run of its own.
 SIGNOFF_FLAGS ?=
 signoff-run: finish
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc

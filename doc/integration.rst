@@ -10,12 +10,13 @@ fill request port on the north edge and its own voxel stream on the south
 edge, and takes ``clk`` from the SoC clock spine at its southwest corner. The
 ports and registers are specified in the Sabzevar-DSC interface document.
 
-Figures below name the run that made them. Route-7 is the last clean build
-(run record "Clean build route-7"), on a die of 206.388 x 147.420 um, and its
-database is not signed off. Pin offsets, strap positions and clock latencies
-that are given here for route-6, on its die of 203.364 x 145.260 um, are
-replaced by the views of route-7, which ``make views`` builds from its
-database.
+Figures below name the run that made them. Route-8 is the last clean build
+(run record "Clean build route-8"), on a die of 206.388 x 147.420 um, and its
+database is the one of release 1.0. Its clock tree misses the insertion, skew
+and fill port latency targets, as given below. Pin offsets and strap
+positions that are given here for route-6, on its die of 203.364 x
+145.260 um, are replaced by the views of route-8, which ``make views``
+builds from its database.
 
 
 Abutment and pins
@@ -119,8 +120,9 @@ about 300 ps of the cycle for the difference in clock arrival between
 neighbours. Because every copy is the same layout, that difference is the
 skew between the SoC's taps of the two copies, plus the spread of latency
 among the fill port registers inside one copy. The specification limits that
-spread to 20 ps. In route-6 the fill port registers were clocked between
-437.8 and 464.3 ps at SS, a spread of 26.5 ps, which misses the limit.
+spread to 20 ps. In route-8 the fill port registers are clocked between
+338.1 and 363.6 ps at SS, a spread of 25.5 ps, which misses the limit
+(route-7 23.0 ps, route-6 26.5 ps).
 
 
 Clock
@@ -133,7 +135,7 @@ delay behind it. ``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in
 ``shift``.
 
 The Liberty models carry the insertion delay of each clock as minimum and
-maximum clock tree path arcs on its pin. In the route-6 models (rising edge,
+maximum clock tree path arcs on its pin. In the route-8 models (rising edge,
 ps):
 
 .. list-table::
@@ -146,36 +148,35 @@ ps):
      - latest sink
    * - ``clk``
      - SS
-     - 267.1 (estimate)
-     - 471.1
+     - 188.6
+     - 398.4
    * - ``clk``
      - TT
-     - 213.6
-     - 371.7
+     - 151.7
+     - 317.7
    * - ``clk``
      - FF
-     - 183.5 (estimate)
-     - 317.9
+     - 130.1
+     - 273.8
    * - ``ring_clk_in``
      - SS
-     - 173.7
-     - 214.9
+     - 170.9
+     - 201.1
    * - ``ring_clk_in``
      - TT
-     - 129.3
-     - 163.3
+     - 128.7
+     - 156.0
    * - ``ring_clk_in``
      - FF
-     - 105.2
-     - 136.8
+     - 105.8
+     - 131.6
 
-The earliest ``clk`` sinks are the bank clock pins (bank 2 at 279.6 ps in the
-route-6 clock tree check at SS), whose load comes from the typical-only
-macro model, so the earliest figures at SS and FF are estimates. The tree misses
-its limits in route-6 (insertion 486.7 ps against 350 ps, register skew
-91.8 ps against 80 ps), and it is rebuilt for the next outline, so all of
-these figures will change. The models of the run that is handed over are the
-ones to use.
+The bank and weight table clock pins have only a typical macro model, so
+figures at SS and FF that rest on their load are estimates. The tree misses
+its limits in route-8 (insertion 414.1 ps against 350 ps, register skew
+108.9 ps against 80 ps, in the own clock check at SS without derates), and
+the clock tree stage has been rebuilt since, so these figures will change.
+The models of the run that is handed over are the ones to use.
 
 
 Configuration ring
@@ -352,7 +353,7 @@ The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (``flow/pdn.tcl``), which runs in a mesh of M7, M8 and M9 over M5 and M6
 straps and M1 and M2 rails. The M9 straps run north to south across the core,
 VDD and VSS in turn, and the SoC grid connects to them. The block has no
-supply ring. Signals use M1 to M7. In route-7 each net has 19 M9 straps,
+supply ring. Signals use M1 to M7. In route-8 each net has 19 M9 straps,
 1.6 um wide at a pitch of 10.8 um and spanning the core height, with ground
 first at the west edge and power last at the east edge. The LEF gives their
 positions.
@@ -362,8 +363,8 @@ the block's M9 supply pins. The drops of the levels add, so this 2% is the
 block's share of the SoC's budget, and the SoC grid's drop to the M9 pins must
 fit in what remains. The analysis takes the specification's 4 mW for each
 bank and 2 mW for the weight table, not figures from the macro models. In
-route-7 the drop was 1.69% on VDD and 1.63% on VSS (route-6, on the earlier
-grid, 1.78% and 2.41%).
+route-8 the drop was 1.69% on VDD and 1.50% on VSS (route-7 1.69% and 1.63%,
+and route-6, on the earlier grid, 1.78% and 2.41%).
 
 
 Hand-off views
@@ -372,8 +373,8 @@ Hand-off views
 ``make views`` writes the views below into ``build/views`` from the routed
 database (``6_final.odb`` and ``6_final.gds`` of the flow), together with
 ``source.txt``, which names the database, its checksum and the commit of the
-scripts. The views of route-6 come from commit 8df3b9b, with extracted
-parasitics and propagated clocks.
+scripts. The views of route-8 come from the database of commit 4be1902,
+with extracted parasitics and propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -479,4 +480,6 @@ the forwarded clock's single BUFx2 behind about 2.6 kOhm of wire and read up
 to 4.6 ps apart at SS, and a buffer at each of the two pins would make them
 far less sensitive to the model. On route-7, whose output chains move with
 their port registers, every boundary path agrees within 2.6 ps at SS, TT and
-FF, and the fill bus within 0.6 ps (run record "Clean build route-7").
+FF, and the fill bus within 0.6 ps (run record "Clean build route-7"). On
+route-8 every boundary path agrees within 2.55 ps, and the fill bus within
+0.53 ps (run record "Clean build route-8").
