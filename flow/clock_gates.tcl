@@ -8,7 +8,7 @@
 # them are built for every register. clock_tree_finish.tcl puts the registers back behind their gate.
 set block [ord::get_db_block]
 set gate_fanout 20
-set gate_sizes {4 ICGx2_ASAP7_75t_L 8 ICGx3_ASAP7_75t_L 14 ICGx4_ASAP7_75t_L 20 ICGx5_ASAP7_75t_L}
+set gate_sizes {4 ICGx2_ASAP7_75t_SL 8 ICGx3_ASAP7_75t_SL 14 ICGx4_ASAP7_75t_SL 20 ICGx5_ASAP7_75t_SL}
 set clock_net [[$block findBTerm clk] getNet]
 
 proc pin_location {iterm} {

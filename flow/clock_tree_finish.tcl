@@ -130,7 +130,8 @@ estimate_parasitics -placement
 # Each SRAM is clocked through three buffers fed from the first net, going up the tree from the registers
 # that drive its inputs, that leads their mean arrival by DSC_SRAM_CLOCK_LEAD ps plus the buffers at the slow
 # corner. The SRAM then captures early enough that its 50 ps input hold is met mostly by the tree rather
-# than by hold buffers. The buffers keep the 25 fF clock pins off the tree.
+# than by hold buffers. The buffers keep the 25 fF clock pins off the tree. They stay LVT, since their
+# 130 ps was measured so.
 set lead $::env(DSC_SRAM_CLOCK_LEAD)
 set buffer_delay 130
 set driver_cell BUFx24_ASAP7_75t_L

@@ -5,7 +5,7 @@
 # one more every 130 um. Cell delay, not wire, dominates each stage on M6 and M7, where
 # clock_tree_finish.tcl routes the trunk with its own rule.
 set block [ord::get_db_block]
-set trunk_cell BUFx24_ASAP7_75t_L
+set trunk_cell BUFx24_ASAP7_75t_SL
 set trunk_step 130.0
 set clock_bterm [$block findBTerm clk]
 set pin_net [$clock_bterm getNet]

@@ -9,10 +9,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trunk gets its own rule after repair, since repair_timing on a tree built with rules stops (ODB-0445).
 # Leaf clusters of up to 30 registers within 60 um leave one branch level fewer than the tree builder's own
-# choice of 20 within 50 um (variant gate3).
+# choice of 20 within 50 um (variant gate3). Clock buffers and gates are SLVT, which is faster than LVT at
+# every stage and takes only about 3% of the cells.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -repair_clock_nets -apply_ndr none \
-                  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+                  -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export DSC_SRAM_CLOCK_LEAD = 80
 # Global-route parasitics read up to 100 ps worse than the placement estimate that the repair after the
 # tree sees (route-1, route-2), so that repair works to a setup margin.
