@@ -41,6 +41,7 @@ while {1} {
     lappend old_buffers $buffer
     set net $output_net
 }
+set ::clock_root $root
 set root_input [$root findITerm A]
 foreach buffer $old_buffers {
     set output_net [[$buffer findITerm Y] getNet]
