@@ -75,29 +75,37 @@ foreach leaf_name [dict keys $emptied] {
 puts [format "clock_tree_finish.tcl: %d clock gates hung in place of leaf buffers, %d leaf buffers left empty and removed" \
     [llength $::clock_gates] $removed]
 
-# BRANCHES TO THE GATES
+# BRANCHES ABOVE THE LEAVES
 # A gate's registers lie in more than one leaf cluster as often as not, so that a net above the leaves can
 # end up with gates beside most of its leaf buffers. One such net drove 66 loads and 164 fF, and its gates
-# saw 123 ps of slew and took 110 ps (variant gate2). Each net that drives a gate and more than
-# branch_fanout loads is split by place, with a copy of its driver at the centre of each part.
-set branch_fanout 16
-set split_nets 0
-set branch_copies 0
-foreach gate_entry $::clock_gates {
-    set net [[[$block findInst [lindex $gate_entry 0]] findITerm CLK] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+# saw 123 ps of slew and took 110 ps (variant gate2). Split to 16 loads, the lowest branches still drove
+# up to 16 loads, and the copies of their drivers left nets two levels up with up to 12 loads. At global
+# route of route-7, nets above the leaves with 9 to 16 loads read up to 43 ps of wire delay and 144 ps of
+# slew at their far loads, while those with 4 to 7 read 4 to 11 ps and at most 60 ps. Every net above the
+# leaves with more than branch_fanout loads is therefore split by place, with a copy of its driver at the
+# centre of each part, from the lowest level up, so that the copies are counted on the net above.
+set branch_fanout 8
+
+proc tree_cell {inst} {
+    return [regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]]
+}
+
+proc drives_register {net} {
+    foreach iterm [net_loads $net] {
+        if {![tree_cell [$iterm getInst]]} {
+            return 1
         }
     }
-    if {[llength $loads] <= $branch_fanout} {
-        continue
-    }
+    return 0
+}
+
+proc split_clock_net {net limit} {
+    set block [ord::get_db_block]
+    set loads [net_loads $net]
     set driver [[$net getFirstOutput] getInst]
     set input_net [[$driver findITerm A] getNet]
     set index 0
-    foreach part [split_sinks $loads $branch_fanout] {
+    foreach part [split_sinks $loads $limit] {
         set sum_x 0
         set sum_y 0
         foreach iterm $part {
@@ -107,8 +115,12 @@ foreach gate_entry $::clock_gates {
         }
         set part_driver $driver
         if {$index > 0} {
-            set part_driver [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part_$index]
-            set part_net [odb::dbNet_create $block [$net getName]_part_$index]
+            set suffix $index
+            while {[$block findInst [$driver getName]_part_$suffix] ne "NULL"} {
+                incr suffix
+            }
+            set part_driver [odb::dbInst_create $block [$driver getMaster] [$driver getName]_part_$suffix]
+            set part_net [odb::dbNet_create $block [$net getName]_part_$suffix]
             $part_net setSigType CLOCK
             [$part_driver findITerm A] connect $input_net
             [$part_driver findITerm Y] connect $part_net
@@ -116,14 +128,86 @@ foreach gate_entry $::clock_gates {
                 $iterm disconnect
                 $iterm connect $part_net
             }
-            incr branch_copies
         }
         place_off_macros $part_driver [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
         incr index
     }
-    incr split_nets
+    return [expr {$index - 1}]
 }
-puts "clock_tree_finish.tcl: $split_nets nets above the gates split with $branch_copies more drivers"
+
+# Nets by level, from the clk pin down through the buffers.
+set levels {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier]} {
+    lappend levels $frontier
+    set next {}
+    foreach net $frontier {
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                lappend next [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    set frontier $next
+}
+set split_nets 0
+set branch_copies 0
+foreach nets [lreverse $levels] {
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        set loads [net_loads $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+                [llength $loads] <= $branch_fanout || [drives_register $net]} {
+            continue
+        }
+        incr branch_copies [split_clock_net $net $branch_fanout]
+        incr split_nets
+    }
+}
+puts "clock_tree_finish.tcl: $split_nets nets above the leaves split to at most $branch_fanout loads with $branch_copies more drivers"
+
+# RING CLOCK
+# The ring clock pin drove about 100 um of wire to the two first buffers of its tree, whose inputs saw
+# 197 ps of slew at global route (route-7). A BUFx24 at the pin now drives them. One leaf net of the ring
+# registers spanned 134 um and gave its far registers 124 ps of slew, so every leaf net of either clock whose
+# registers spread over more than leaf_span um is split along its longer side into parts of about 40 um.
+set ring_bterm [$block findBTerm ring_clk_in]
+set ring_net [$ring_bterm getNet]
+set ring_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clock_ring_pin]
+set ring_output [odb::dbNet_create $block clock_ring_pin_net]
+$ring_output setSigType CLOCK
+foreach iterm [net_loads $ring_net] {
+    $iterm disconnect
+    $iterm connect $ring_output
+}
+[$ring_buffer findITerm A] connect $ring_net
+[$ring_buffer findITerm Y] connect $ring_output
+set ring_box [lindex [[lindex [$ring_bterm getBPins] 0] getBoxes] 0]
+place_off_macros $ring_buffer [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}] \
+    [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]
+
+set leaf_span 60.0
+set split_leaves 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" ||
+            ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    if {![drives_register $net]} {
+        continue
+    }
+    set loads [net_loads $net]
+    set box [$net getTermBBox]
+    set span [ord::dbu_to_microns [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]]
+    if {$span > $leaf_span} {
+        set parts [expr {int(ceil($span / 40.0))}]
+        split_clock_net $net [expr {int(ceil(double([llength $loads]) / $parts))}]
+        incr split_leaves
+    }
+}
+puts "clock_tree_finish.tcl: BUFx24 at ring_clk_in, $split_leaves leaf nets over $leaf_span um split"
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
@@ -275,32 +359,23 @@ if {$result} {
 check_placement -verbose
 estimate_parasitics -placement
 
-# TRUNK RULE
-# The trunk is the chain of single-load nets from the clk pin to the first branch of the tree. It gets double
-# width and spacing on M6 and M7, where global routing puts the nets of the tree above the leaves.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-set rule [$block findNonDefaultRule clock_trunk]
-set net [[$block findBTerm clk] getNet]
-set trunk {}
-while {1} {
-    $net setNonDefaultRule $rule
-    lappend trunk $net
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
+# CLOCK LAYERS
+# The floorplan held clock nets above the leaves to M4 and up, and global routing put the trunk and most
+# branches on M4 and M5 (about 20 ohm/um) and a few long branches partly on M2 and M3. On route-7 the two
+# trunk nets read 14 and 27 ps of wire delay and the root 88 ps of input slew. These nets now route on M5 to
+# M7 with double width and spacing. Global routing applies the clock layer range, which the database keeps,
+# only to clock nets that clock no register or gate, so leaf nets keep the signal layers.
+set_routing_layers -clock M5-M7
+create_ndr -name clock_wide -width {M5:M7 *2} -spacing {M5:M7 *2}
+set rule [$block findNonDefaultRule clock_wide]
+set wide 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [net_loads $net]] && ![drives_register $net]} {
+        $net setNonDefaultRule $rule
+        incr wide
     }
-    if {[llength $loads] != 1} {
-        break
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-        break
-    }
-    set net [[$buffer findITerm Y] getNet]
 }
-puts "clock_tree_finish.tcl: trunk rule on [llength $trunk] nets: [lmap net $trunk {$net getName}]"
+puts "clock_tree_finish.tcl: $wide clock nets above the leaves on M5 to M7 with rule clock_wide"
 
 # REPORT
 set stage 4_cts
@@ -310,5 +385,5 @@ puts $channel "\nSRAM clock taps (slow corner)"
 foreach line $sram_report {
     puts $channel $line
 }
-puts $channel "\nTrunk nets with rule clock_trunk: [lmap net $trunk {$net getName}]"
+puts $channel "\nClock nets above the leaves with rule clock_wide on M5 to M7: $wide"
 close $channel

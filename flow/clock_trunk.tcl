@@ -2,8 +2,8 @@
 # The tree builder leaves the root buffer near the centre of the sinks, and its repair buffers the long net
 # from the clk pin with small SLVT buffers. The first of them sat 50 um from the pin, so that the port's
 # driver took 48 ps to reach it (base-5 placement). The trunk is rebuilt here from a BUFx24 at the pin and
-# one more every 130 um. Cell delay, not wire, dominates each stage on M6 and M7, where
-# clock_tree_finish.tcl routes the trunk with its own rule.
+# one more every 130 um. Cell delay, not wire, dominates each stage on M5 to M7, where
+# clock_tree_finish.tcl puts the trunk with a wide rule.
 set block [ord::get_db_block]
 set trunk_cell BUFx24_ASAP7_75t_SL
 set trunk_step 130.0

@@ -7,7 +7,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The trunk gets its own rule after repair, since repair_timing on a tree built with rules stops (ODB-0445).
+# The nets above the leaves get their wide rule after repair, since repair_timing on a tree built with rules
+# stops (ODB-0445).
 # Leaf clusters of up to 30 registers within 60 um leave one branch level fewer than the tree builder's own
 # choice of 20 within 50 um (variant gate3). Clock buffers and gates are SLVT, which is faster than LVT at
 # every stage and takes only about 3% of the cells.
@@ -22,13 +23,11 @@ export SETUP_SLACK_MARGIN = 30
 # GLOBAL ROUTE
 # Timing is not repaired after global routing. After the hold repair there (1,700 to 2,500 buffers) the
 # incremental reroute ran for up to an hour in FastRoute's maze routing without finishing (runs grt-1 and
-# route-1). Hold left by the routed wires is repaired by an ECO on the routed database instead. The clock
-# layer range comes from the floorplan (M4 to M7 for clock nets above the leaves).
+# route-1). Hold left by the routed wires is repaired by an ECO on the routed database instead.
+# The clock layer range is kept in the database, where clock_tree_finish.tcl sets M5 to M7. Global routing
+# applies it only to clock nets that clock no register or gate, and leaf nets use the signal layers. ORFS
+# reads MIN_CLK_ROUTING_LAYER only at the floorplan, so it is not set here.
 export SKIP_INCREMENTAL_REPAIR = 1
-# Clock nets may use M2 and M3 as the other nets do. Held to M4 and above as the platform sets them, short
-# nets of the tag store and gather trees detoured around the crowded M4 there and read 50 to 70 ps slower
-# than placed (run route-3).
-export MIN_CLK_ROUTING_LAYER = M2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_finish.tcl
 
