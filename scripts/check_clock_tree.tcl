@@ -1,4 +1,4 @@
-# Usage: CHECK_ODB=... [CHECK_SDC=...] [CHECK_PARASITICS=placement] openroad -no_init -exit scripts/check_clock_tree.tcl
+# Usage: CHECK_ODB=... [CHECK_SDC=...] [CHECK_PARASITICS=placement|global_route] openroad -no_init -exit scripts/check_clock_tree.tcl
 set insertion_limit 350.0
 set skew_limit 80.0
 set port_spread_limit 20.0
@@ -34,11 +34,11 @@ unset_timing_derate
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted from the routed wires. A database without routing is refused unless placement estimates are
-# asked for, which serves only to try the check before the design is routed.
+# Extracted from the routed wires. A database without routing is refused unless placement or global-route
+# estimates are asked for, which serve only to try the check before the design is routed.
 set clock_net [[$block findBTerm clk] getNet]
 set routed [expr {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"}]
-set estimate [expr {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) eq "placement"}]
+set estimate [expr {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) in {placement global_route}}]
 if {$routed && !$estimate} {
     file mkdir build/checks
     set spef_file build/checks/[file rootname [file tail $odb_file]].spef
@@ -49,8 +49,8 @@ if {$routed && !$estimate} {
     puts "parasitics: extracted from the routed wires"
 } elseif {$estimate} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    estimate_parasitics -placement
-    puts "parasitics: estimated from placement; these figures do not sign anything off"
+    estimate_parasitics -$::env(CHECK_PARASITICS)
+    puts "parasitics: estimated from $::env(CHECK_PARASITICS); these figures do not sign anything off"
 } else {
     fail "$odb_file has no routed clock nets to extract"
 }
