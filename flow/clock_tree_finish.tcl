@@ -363,19 +363,31 @@ estimate_parasitics -placement
 # The floorplan held clock nets above the leaves to M4 and up, and global routing put the trunk and most
 # branches on M4 and M5 (about 20 ohm/um) and a few long branches partly on M2 and M3. On route-7 the two
 # trunk nets read 14 and 27 ps of wire delay and the root 88 ps of input slew. These nets now route on M5 to
-# M7 with double width and spacing. Global routing applies the clock layer range, which the database keeps,
-# only to clock nets that clock no register or gate, so leaf nets keep the signal layers.
+# M7. Global routing applies the clock layer range, which the database keeps, only to clock nets that clock
+# no register or gate, so leaf nets keep the signal layers.
 set_routing_layers -clock M5-M7
+
+# Only nets whose pins span more than wide_span um get double width and spacing. With the rule on all 174
+# nets above the leaves (variant mirror1), long data nets over the gather lines lost their M5 and M6 tracks,
+# ran on M3 at twice their length and missed setup by up to 180 ps at global route, while the branches below
+# the root had less than 7 ps of wire delay each.
+set wide_span 60.0
 create_ndr -name clock_wide -width {M5:M7 *2} -spacing {M5:M7 *2}
 set rule [$block findNonDefaultRule clock_wide]
+set upper 0
 set wide 0
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [llength [net_loads $net]] && ![drives_register $net]} {
+    if {[$net getSigType] ne "CLOCK" || ![llength [net_loads $net]] || [drives_register $net]} {
+        continue
+    }
+    incr upper
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] > $wide_span} {
         $net setNonDefaultRule $rule
         incr wide
     }
 }
-puts "clock_tree_finish.tcl: $wide clock nets above the leaves on M5 to M7 with rule clock_wide"
+puts "clock_tree_finish.tcl: $upper clock nets above the leaves on M5 to M7, $wide of them over $wide_span um with rule clock_wide"
 
 # REPORT
 set stage 4_cts
@@ -385,5 +397,5 @@ puts $channel "\nSRAM clock taps (slow corner)"
 foreach line $sram_report {
     puts $channel $line
 }
-puts $channel "\nClock nets above the leaves with rule clock_wide on M5 to M7: $wide"
+puts $channel "\nClock nets above the leaves on M5 to M7: $upper, with rule clock_wide: $wide"
 close $channel

@@ -49,7 +49,7 @@ if {$routed && !$estimate} {
     puts "parasitics: extracted from the routed wires"
 } elseif {$estimate} {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    estimate_parasitics -$::env(CHECK_PARASITICS)
+    estimate_parasitics [dict get {placement -placement global_route -global_routing} $::env(CHECK_PARASITICS)]
     puts "parasitics: estimated from $::env(CHECK_PARASITICS); these figures do not sign anything off"
 } else {
     fail "$odb_file has no routed clock nets to extract"
