@@ -830,10 +830,12 @@ Clock structure
 ===============
 
 The clock enters at the southwest corner. A trunk of two ``BUFx24``, one at
-the pin and one halfway, runs on M6 and M7 under a non-default rule (double
+the pin and one halfway, runs on M5 to M7 under a non-default rule (double
 width and spacing) to the root buffer at the centre of the registers, about
 170 um from the pin. A tree by region hangs from the root. The farthest
-registers lie about 150 + 107 = 257 um from the pin.
+registers lie about 150 + 107 = 257 um from the pin. Clock buffers and clock
+gates are SLVT. Nets above the leaves route on M5 to M7, and those whose pins
+span more than 60 um take the trunk's rule.
 
 The tree builder sees every register of ``clk``, gated or not, and clusters
 them by place, up to 30 registers within 60 um under one leaf buffer. Clock
@@ -850,14 +852,21 @@ their centre:
 - A gate hangs on the net that drives the leaf buffer of most of its
   registers and takes the place of a leaf buffer for them. A leaf buffer
   left with no register is removed.
-- A branch net left with more than 16 loads is split by place, with a copy
-  of its driver at the centre of each part.
+- A net above the leaves with more than 8 loads is split by place, from the
+  lowest level up, with a copy of its driver at the centre of each part.
 
 There is no buffer level under a gate, and the tree builder builds no tree of
 its own for the gates, which it balanced against the registers with about
 80 ps of delay buffers in route-6. Early leaves are then delayed to within
-60 ps of the latest register, and the fill port registers at both edges to
-their latest leaf.
+60 ps of the latest register.
+
+The fill port registers at both edges have a tree of their own, built alike
+on both sides, so that both see the same stages and wires. A ``BUFx24``
+midway between the edges drives a ``BUFx24`` at each edge, which drives two
+branch buffers along the edge, each over half of that edge's leaf buffers of
+up to 20 registers. The tree hangs from the root through a chain of delay
+buffers that brings the registers to the latest of the leaves that the tree
+builder gave them.
 
 Bank clock pins are taken off the tree before clock tree synthesis and hung
 from it ahead of their input registers, so that their 50 ps input hold is
@@ -932,11 +941,12 @@ the end of a path from ``fill_in_*`` and at the start of a path to
 Vt use
 ======
 
-Synthesis maps to LVT alone, so flops and clock buffers are LVT. RVT and SLVT
-are left to timing repair, with SLVT at most 28% of the cells. The share is
-taken by count over every standard cell of the routed design, clock buffers,
-clock gates and tie cells included. Tap, fill and decap cells have no function
-and are left out, and so are the macros.
+Synthesis maps to LVT alone, so flops are LVT. Clock buffers and clock gates
+are SLVT, while the SRAM clock buffers and the delay buffers are LVT. RVT and
+SLVT are otherwise left to timing repair, with SLVT at most 28% of the cells.
+The share is taken by count over every standard cell of the routed design,
+clock buffers, clock gates and tie cells included. Tap, fill and decap cells
+have no function and are left out, and so are the macros.
 
 
 Protocol model checks

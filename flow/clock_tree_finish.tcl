@@ -364,7 +364,8 @@ estimate_parasitics -placement
 # branches on M4 and M5 (about 20 ohm/um) and a few long branches partly on M2 and M3. On route-7 the two
 # trunk nets read 14 and 27 ps of wire delay and the root 88 ps of input slew. These nets now route on M5 to
 # M7. Global routing applies the clock layer range, which the database keeps, only to clock nets that clock
-# no register or gate, so leaf nets keep the signal layers.
+# no register, so leaf nets keep the signal layers. Nets that drive clock gates count as nets above the
+# leaves there, and route on M5 to M7 too.
 set_routing_layers -clock M5-M7
 
 # Only nets whose pins span more than wide_span um get double width and spacing. With the rule on all 174

@@ -11,7 +11,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # stops (ODB-0445).
 # Leaf clusters of up to 30 registers within 60 um leave one branch level fewer than the tree builder's own
 # choice of 20 within 50 um (variant gate3). Clock buffers and gates are SLVT, which is faster than LVT at
-# every stage and takes only about 3% of the cells.
+# every stage and takes 1.6% of the cells.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -repair_clock_nets -apply_ndr none \
                   -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
@@ -25,7 +25,7 @@ export SETUP_SLACK_MARGIN = 30
 # incremental reroute ran for up to an hour in FastRoute's maze routing without finishing (runs grt-1 and
 # route-1). Hold left by the routed wires is repaired by an ECO on the routed database instead.
 # The clock layer range is kept in the database, where clock_tree_finish.tcl sets M5 to M7. Global routing
-# applies it only to clock nets that clock no register or gate, and leaf nets use the signal layers. ORFS
+# applies it only to clock nets that clock no register, and leaf nets use the signal layers. ORFS
 # reads MIN_CLK_ROUTING_LAYER only at the floorplan, so it is not set here.
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
