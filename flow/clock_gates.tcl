@@ -2,13 +2,13 @@
 # Each gate drives its registers directly from their centre and takes the place of a leaf buffer. Left to
 # the tree builder, the gates formed a tree of their own, with two buffer levels under each gate, and the
 # register tree was delayed by about 80 ps to match it (route-6). Here a gate with more than gate_fanout
-# registers is split into copies that share its enable and test enable, each over one part of its registers,
-# and every gate is sized to its registers. For the tree builder, the registers of every gate are put on the
-# clock net itself and the gate's clock pin is taken off, so that the leaf clusters and the branches above
-# them are built for every register. clock_tree_finish.tcl puts the registers back behind their gate.
+# registers, or with more than gate_span_fanout registers spread over more than gate_span um, is split into
+# copies that share its enable and test enable, each over one part of its registers, and every gate is sized
+# to its registers. For the tree builder, the registers of every gate are put on the clock net itself and the
+# gate's clock pin is taken off, so that the leaf clusters and the branches above them are built for every
+# register. clock_tree_finish.tcl puts the registers back behind their gate.
 set block [ord::get_db_block]
 set gate_fanout 20
-set gate_sizes {4 ICGx2_ASAP7_75t_SL 8 ICGx3_ASAP7_75t_SL 14 ICGx4_ASAP7_75t_SL 20 ICGx5_ASAP7_75t_SL}
 set clock_net [[$block findBTerm clk] getNet]
 
 proc pin_location {iterm} {
@@ -16,11 +16,12 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
-# Parts are cut along the longer side of their box, in proportion to the number of gates each side gets.
-proc split_sinks {sinks limit} {
+# Parts are cut along the longer side of their box, in proportion to the number of parts each side gets. A
+# part is cut while it has more than limit sinks or, given a span, while it has more than span_fanout sinks
+# and its longer side exceeds span um.
+proc split_sinks {sinks limit {span 0.0} {span_fanout 1}} {
     set count [llength $sinks]
-    set parts [expr {($count + $limit - 1) / $limit}]
-    if {$parts <= 1} {
+    if {$count <= 1} {
         return [list $sinks]
     }
     set placed [lmap iterm $sinks {list $iterm {*}[pin_location $iterm]}]
@@ -28,11 +29,19 @@ proc split_sinks {sinks limit} {
     set ys [lmap item $placed {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts [expr {($count + $limit - 1) / $limit}]
+    if {$span > 0 && $count > $span_fanout} {
+        set longer [ord::dbu_to_microns [expr {max($width, $height)}]]
+        set parts [expr {min($count, max($parts, int(ceil($longer / $span))))}]
+    }
+    if {$parts <= 1} {
+        return [list $sinks]
+    }
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lmap item [lsort -integer -index $axis $placed] {lindex $item 0}]
     set first [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-    return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-        [split_sinks [lrange $sorted $first end] $limit]]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$first - 1}]] $limit $span $span_fanout] \
+        [split_sinks [lrange $sorted $first end] $limit $span $span_fanout]]
 }
 
 proc gate_master {fanout sizes} {
@@ -51,6 +60,15 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A tag store gate drove its 13 registers in two groups about 40 um apart from a point between them, and
+# its far registers saw up to 85 ps of clock slew at TT at global route (variant mirror2), against 60 ps
+# allowed. Gates of more than gate_span_fanout registers are therefore split to parts of at most gate_span
+# um, and sized up, since ICGx2 to ICGx5 all have the same clock pin capacitance. Split down to parts of
+# one register (835 gates), the added gates gave the gather lines' branches up to 100 ps of slew and 30 ps
+# of wire delay, and register skew rose from 60.2 to 85.8 ps.
+set gate_span 25.0
+set gate_span_fanout 8
+set gate_sizes {2 ICGx3_ASAP7_75t_SL 6 ICGx4_ASAP7_75t_SL 20 ICGx5_ASAP7_75t_SL}
 set ::clock_gates {}
 set copies 0
 foreach gate $gates {
@@ -67,7 +85,7 @@ foreach gate $gates {
     set enable_net [[$gate findITerm ENA] getNet]
     set test_net [[$gate findITerm SE] getNet]
     set index 0
-    foreach part [split_sinks $sinks $gate_fanout] {
+    foreach part [split_sinks $sinks $gate_fanout $gate_span $gate_span_fanout] {
         if {$index == 0} {
             set part_gate $gate
             set part_net $gated_net
@@ -105,5 +123,5 @@ foreach gate $gates {
         incr index
     }
 }
-puts [format "clock_gates.tcl: %d gates split into %d, sized to at most %d registers each, their registers put on the tree" \
-    [llength $gates] [llength $::clock_gates] $gate_fanout]
+puts [format "clock_gates.tcl: %d gates split into %d, to at most %d registers and %.0f um each, their registers put on the tree" \
+    [llength $gates] [llength $::clock_gates] $gate_fanout $gate_span]
