@@ -99,13 +99,13 @@ proc drives_register {net} {
     return 0
 }
 
-proc split_clock_net {net limit} {
+proc split_clock_net {net limit {span 0.0}} {
     set block [ord::get_db_block]
     set loads [net_loads $net]
     set driver [[$net getFirstOutput] getInst]
     set input_net [[$driver findITerm A] getNet]
     set index 0
-    foreach part [split_sinks $loads $limit] {
+    foreach part [split_sinks $loads $limit $span] {
         set sum_x 0
         set sum_y 0
         foreach iterm $part {
@@ -171,7 +171,9 @@ puts "clock_tree_finish.tcl: $split_nets nets above the leaves split to at most 
 # The ring clock pin drove about 100 um of wire to the two first buffers of its tree, whose inputs saw
 # 197 ps of slew at global route (route-7). A BUFx24 at the pin now drives them. One leaf net of the ring
 # registers spanned 134 um and gave its far registers 124 ps of slew, so every leaf net of either clock whose
-# registers spread over more than leaf_span um is split along its longer side into parts of about 40 um.
+# registers spread over more than leaf_span um is split into parts of at most leaf_part um on either side.
+# Cut by count along the longer side alone, one part of that net still spread over 118 um and gave 64 ps of
+# slew at TT at global route (variant mirror2).
 set ring_bterm [$block findBTerm ring_clk_in]
 set ring_net [$ring_bterm getNet]
 set ring_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clock_ring_pin]
@@ -188,6 +190,7 @@ place_off_macros $ring_buffer [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]
     [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]
 
 set leaf_span 60.0
+set leaf_part 40.0
 set split_leaves 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -202,8 +205,7 @@ foreach net [$block getNets] {
     set box [$net getTermBBox]
     set span [ord::dbu_to_microns [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]]
     if {$span > $leaf_span} {
-        set parts [expr {int(ceil($span / 40.0))}]
-        split_clock_net $net [expr {int(ceil(double([llength $loads]) / $parts))}]
+        split_clock_net $net [llength $loads] $leaf_part
         incr split_leaves
     }
 }
