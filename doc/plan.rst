@@ -844,16 +844,18 @@ gates (``dsc_clock_gate`` around the ASAP7 ICG, with the test enable on
 lines and idle filter stages. Each gate drives its registers directly from
 their centre:
 
-- A gate with more than 20 registers is split into copies that share its
-  enable and test enable, each over a compact part of its registers (330
-  gates become 507).
-- Each gate is sized to its registers: ``ICGx2`` up to 4, ``ICGx3`` up to 8,
-  ``ICGx4`` up to 14 and ``ICGx5`` up to 20.
+- A gate with more than 20 registers, or with more than 8 registers spread
+  over more than 25 um, is split into copies that share its enable and test
+  enable, each over a compact part of its registers (330 gates become 722).
+- Each gate is sized to its registers: ``ICGx3`` up to 2, ``ICGx4`` up to 6
+  and ``ICGx5`` above. The three have the same clock pin capacitance.
 - A gate hangs on the net that drives the leaf buffer of most of its
   registers and takes the place of a leaf buffer for them. A leaf buffer
   left with no register is removed.
 - A net above the leaves with more than 8 loads is split by place, from the
   lowest level up, with a copy of its driver at the centre of each part.
+- A leaf net of either clock whose registers spread over more than 60 um is
+  split into parts of at most 40 um on either side.
 
 There is no buffer level under a gate, and the tree builder builds no tree of
 its own for the gates, which it balanced against the registers with about

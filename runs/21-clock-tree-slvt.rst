@@ -32,6 +32,21 @@ Changes
 Variant ``mirror1`` gave all 174 nets above the leaves double width and
 spacing, and ``mirror2`` only the 25 whose pins span more than 60 um.
 
+Variant ``mirror3`` takes ``mirror2`` and works on the clock slew behind the
+clock gates:
+
+- A gate with more than 8 registers that spread over more than 25 um is split
+  into copies at the centres of compact parts, as a gate with more than 20
+  registers already was. 330 gates become 722, against 507.
+- Gates are sized ``ICGx3`` up to 2 registers, ``ICGx4`` up to 6 and
+  ``ICGx5`` above, in place of ``ICGx2`` to ``ICGx5`` by steps of 4 to 6
+  registers. The four sizes have the same clock pin capacitance.
+- A leaf net over 60 um is split into parts of at most 40 um on either side,
+  where it was cut by count along its longer side only.
+
+Variant ``gate4`` split every part over 25 um, down to single registers, and
+gave 835 gates.
+
 Results
 -------
 
@@ -48,46 +63,74 @@ reports.
      - route-7 scripts
      - mirror1
      - mirror2
+     - gate4
+     - mirror3
    * - after the tree: insertion, register skew, fill port spread
      - 378.3, 66.6, 15.1 ps
      - 336.9, 56.6, 2.4 ps
      - 336.9, 56.6, 2.4 ps
+     - 340.0, 47.4, 2.4 ps
+     - 331.2, 48.0, 2.4 ps
    * - delay buffers, hold buffers of the tree stage
      - 50, 3,173
      - 2, 2,339
      - 2, 2,339
+     - 2, 2,455
+     - 2, 2,453
    * - global route: insertion
      - 410.2 ps
      - 329.6 ps
      - 312.8 ps
+     - 343.5 ps
+     - 305.5 ps
    * - global route: register skew
      - 81.0 ps
      - 60.3 ps
      - 60.2 ps
+     - 85.8 ps
+     - 52.7 ps
    * - global route: fill port spread
      - 21.1 ps
      - 2.9 ps
+     - 4.2 ps
+     - 4.2 ps
      - 4.2 ps
    * - global route: setup WNS and TNS at SS
      - no miss (worst +6.3 ps)
      - -179.8 ps, -1,307.5 ps
      - no miss (worst +9.8 ps)
+     - -67.0 ps, -4,931.9 ps
+     - no miss (worst +9.8 ps)
    * - global route: hold WNS at SS and FF
      - -8.6, -9.5 ps
      - +1.5, -14.9 ps
      - +21.0, -2.1 ps
+     - -6.7, -34.2 ps
+     - +14.8, -4.9 ps
    * - global route: extra iterations, wire
      - 5, 578,010 um
      - 10, 593,776 um
      - 5, 581,329 um
+     - 10, 594,641 um
+     - 4, 584,827 um
    * - clock pins over 60 ps at TT, global route
      - 88, up to 116.6 ps
      - 52, up to 94.7 ps
      - 34, up to 84.6 ps
+     - none
+     - none
+   * - clock pins over 50 ps at TT, global route
+     - not read
+     - not read
+     - 224
+     - 1, at 51.6 ps
+     - none (worst 48.7 ps)
    * - SLVT cells
      - 17 (0.03%)
      - 1,007 (1.59%)
      - 1,007 (1.59%)
+     - 1,383 (2.17%)
+     - 1,249 (1.96%)
 
 No global route overflowed. In ``mirror1`` the gather lines' long data nets
 lost their M5 and M6 tracks to the wide clock nets and ran on M3 at about
@@ -123,6 +166,67 @@ Most of the gain lies below the root, where the split branches drive 7
 loads instead of 12 to 14, and the rest in the SLVT stages and the root's
 input slew (34 ps against 88 ps).
 
+Clock slew behind the gates
+---------------------------
+
+Slew is read at TT on global-route parasitics, at the clock pins of the
+12,897 registers and macros of both clocks. The clock pins of the gates
+themselves are not counted. In ``mirror2`` 224 pins read over 50 ps, all
+but one group behind clock gates, and the worst nets were these:
+
+.. code-block:: text
+
+   net                                                  driver   slew out  worst pin  loads  cap      pins span
+   u_prefetch.u_tags.entry[101].tag_clk                 ICGx4    54.7      84.6       13     27.7 fF  54.6 x 14.8 um
+   u_gather.g_pair[1].g_slot[0].g_line[1].line_clock    ICGx5    45.9      83.3       16     27.2 fF  38.6 x 29.4 um
+   u_prefetch.u_tags.entry[76].tag_clk                  ICGx4    47.4      69.8       13     23.5 fF  49.9 x 11.3 um
+   clknet_leaf_12_ring_clk_in_regs_part_2               BUFx12f  22.9      63.8        8     29.9 fF  117.8 x 14.5 um
+
+No gate drove too many registers. Their registers lay in two or three groups
+up to 50 um apart, and the gate at their centre drove wire to both. Five
+registers of ``entry[101]`` lie near x = 78 um and seven near x = 118 to
+132 um, with the gate at x = 103 um. Of its 27.7 fF about 21 fF is wire, so
+the gate's own output is slow, and the far registers add the wire's
+resistance. The ring clock net is a part of a leaf net that was cut by
+count along one side only.
+
+In ``mirror3`` each of these gates becomes two, and the worst pins
+sit behind gather line parts of 8 registers (48.7 ps) and on two leaf nets of
+30 registers (47.5 and 46.7 ps):
+
+.. code-block:: text
+
+   net                                                  driver   slew out  worst pin  loads  cap      pins span
+   u_gather.g_pair[0].g_slot[1].g_line[0].line_clock_part_3  ICGx5  30.6   48.7        8     16.3 fF  24.7 x 12.2 um
+   u_gather.g_pair[1].g_slot[1].g_line[0].line_clock_part_3  ICGx5  32.7   47.7        8     18.2 fF  26.1 x 16.7 um
+   clknet_leaf_103_clk                                  BUFx12f  24.2      47.5       30     28.8 fF  40.7 x 21.9 um
+
+The latest register is still behind a gather line gate, now one of 8
+registers, where the gate and its wire take 38.8 ps at SS against 53.2 ps in
+``mirror2`` (34.1 and 4.7 ps, against 37.9 and 15.3 ps). Insertion fell by
+7.3 ps and register skew by 7.5 ps.
+
+Splitting down to single registers (``gate4``) gave 835 gates, and the
+branches above the gather lines had to be split up to the third level. The
+copies there, placed at the centres of their parts, drove long wires: on the
+path to the latest register the inputs of ``clkbuf_3_1_0_clk_part_2`` and
+``clkbuf_5_7_0_clk`` saw 79.6 and 100.3 ps of slew at SS and 21 and 30 ps of
+wire delay. Insertion rose to 343.5 ps and register skew to 85.8 ps. Global
+routing took 10 extra iterations, and paths from the gather's footprint and
+line flags missed setup by up to 67 ps, through launch clocks up to 85 ps
+later than their capture clocks and through slow data nets (up to 322 ps of
+slew). ``mirror3`` therefore splits only gates of more than 8 registers
+by span.
+
+The SRAM clock pins lead the mean arrival at their input registers by 88 to
+99 ps in ``mirror2`` and 90 to 102 ps in ``mirror3`` at global route,
+against ``DSC_SRAM_CLOCK_LEAD`` of 80 ps. All nine are tapped from the first
+trunk net. The tap is chosen on placement estimates, counts 130 ps for the
+three buffers, which take about 116 ps at global route, and does not see the
+25 ps of wire from the tap to the SRAM driver. The next tap down the tree is
+one trunk stage, about 50 ps, later, so no simple choice of tap comes closer.
+We left it as it is.
+
 Power
 -----
 
@@ -140,8 +244,10 @@ Not done or not checked
   route-7's insertion fell from 410.2 to 381.4 ps and its fill port spread
   grew from 21.1 to 23.0 ps.
 - signoff's clock slew check, which is judged on extracted parasitics. At
-  global route 34 clock pins are still over 60 ps at TT, 25 of them behind
-  tag store gates and 7 behind gather line gates, where an ``ICGx5`` drives
-  16 registers.
+  global route no clock pin of ``mirror3`` is over 50 ps at TT, which leaves
+  10 ps for routing. On route-7 the pins over 60 ps went from 88 at global
+  route to 114 once routed. The clock pins of the gates were not counted.
+- Power of ``mirror3``, which was not measured.
 - The clock tree stage took 9.8 minutes and global route 21.4 minutes, of
-  which pin access took 17.5.
+  which pin access took 17.5. For ``mirror3`` they took 8.1 and 19.0
+  minutes.
