@@ -3,11 +3,11 @@ Clock tree in SLVT with a fill port tree
 
 Route-7 missed two clock targets once routed: insertion 381.4 ps against
 350 ps, and the fill port registers 23.0 ps apart against 20 ps. These
-trials take the placement of the current main build through the clock tree
-and global routing on three threads. That build's own clock tree and global
-route, with route-7's scripts, gave route-7's figures again (3,173 hold
-buffers, 578,010 um, 5 extra iterations), so its column below stands for
-route-7 on the same placement.
+trials take route-8's placement through the clock tree and global routing
+on three threads. Route-8's own clock tree and global route, with route-7's
+scripts, gave route-7's figures again (3,173 hold buffers, 578,010 um, 5
+extra iterations), so its column below stands for route-7 on the same
+placement.
 
 Changes
 -------
