@@ -234,6 +234,36 @@ its DRC column the detailed router's own count.
      - 0
      - 10,024
      - :doc:`20-route-7`
+   * - route-8
+     - 059fadb, hold swap 4be1902
+     - ECO stage in three rounds, hold swap, GDS, whole signoff run
+     - +7.6 (func), passes (shift)
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - CELL_AREA
+     - :doc:`22-route-8`
+   * - mirror2
+     - 43d0b13, on route-8's placement
+     - global route
+     - +9.8
+     - 0
+     - -2.1
+     - 0
+     -
+     -
+     - :doc:`21-clock-tree-slvt`
+   * - mirror3
+     - 373e75d, on route-8's placement
+     - global route
+     - +9.8
+     - 0
+     - -4.9
+     - 0
+     -
+     -
+     - :doc:`21-clock-tree-slvt`
 
 The lane count was chosen before these runs, in :doc:`01-lane-count`. The
 two-instance comparison on the placed database is in :doc:`04-two-instance`,
@@ -253,6 +283,9 @@ route-6's placement through the clock tree and global route stages, are in
 side is in :doc:`18-ci-time`. The ECO stage's margins and a trial reroute of
 its changed nets on a copy of route-6 are in :doc:`19-eco-changed-nets`, and
 the clean build route-7, with the new outline, grid and clock tree, in
-:doc:`20-route-7`.
+:doc:`20-route-7`. The clock tree with SLVT cells, split branches and a
+mirrored fill port tree, tried on route-8's placement through global route,
+is in :doc:`21-clock-tree-slvt`, and the clean build route-8, with the ECO
+stage in rounds and the hold swap stage, in :doc:`22-route-8`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
