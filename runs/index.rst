@@ -242,7 +242,7 @@ its DRC column the detailed router's own count.
      - +0.9
      - 0
      - 0
-     - CELL_AREA
+     - 10,139
      - :doc:`22-route-8`
    * - mirror2
      - 43d0b13, on route-8's placement
