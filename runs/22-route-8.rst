@@ -237,6 +237,15 @@ against signoff's reference register and repairs slew on extracted wires.
 The clock slew passes at 59.89 ps, with 0.11 ps to spare, and hold at FF
 with 0.9 ps, so both rest on the last picosecond.
 
+signoff refuses ``--release`` in the same run as ``--record``, since a
+release compares its figures with the record. ``signoff run
+signoff/dsc.toml -D variant=base -j 12 --release --out
+build/signoff/release`` then ran on the same database and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Own checks and the rest of make signoff
 ---------------------------------------
 

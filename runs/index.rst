@@ -289,3 +289,7 @@ is in :doc:`21-clock-tree-slvt`, and the clean build route-8, with the ECO
 stage in rounds and the hold swap stage, in :doc:`22-route-8`.
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
+
+Release 1.0 is route-8's layout, built from commit 4be1902. ``signoff run
+signoff/dsc.toml --release`` on it ended ``SIGNOFF PASS dsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The own clock tree
+check misses on it, so the release is not signed off as a whole.

@@ -6,33 +6,35 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-7): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
+![Routed dsc (run route-8): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
 
-The design is not signed off. `make -k signoff` has run from an empty build folder through GDS, the sign-off
-command and every own check (run route-7, run record "Clean build route-7"). On its final database signoff
-ends `SIGNOFF OPEN`: setup misses by 4.4 ps at one input port path, nine pins are over the slew limit by up to
-23 ps, and 114 clock pins are over the clock slew limit at TT. Hold passes at every corner. The own clock tree
-check misses insertion (381.4 ps against 350) and the fill port spread (23.0 ps against 20). signoff/pending
-lists each miss. The RTL was frozen at commit 4374e7f (run record "RTL freeze"); one change followed, to the
-tag store clock gate enables (row R18 of the design review).
+`signoff` passes the full-size design: `make -k signoff` from an empty build folder, through GDS, ended
+`SIGNOFF PASS` (run route-8, run record "Clean build route-8"). The design is not signed off as a whole, because
+the own clock tree check misses insertion (414.1 ps against 350), register skew (108.9 ps against 80) and the fill
+port spread (25.5 ps against 20), each listed in signoff/pending. The RTL was frozen at commit 4374e7f (run record
+"RTL freeze"); one change followed, to the tag store clock gate enables (row R18 of the design review).
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | -4.4 ps worst setup slack in mode func (7 endpoints, from `vox_ready`); mode shift passes | route-7, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF | route-7, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,600 after synthesis | route-7 |
+| core clock at SS | 1.0 GHz | +7.6 ps worst setup slack in mode func; mode shift passes | route-8, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+0.9 ps at FF) | route-8, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,600 after synthesis | route-8 |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-7 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-7, signoff drc |
-| SLVT share | at most 28% of cells | 0.03% (18 of 64,689 cells) | route-7 |
-| clock insertion and skew | at most 350 ps and 80 ps | 381.4 ps (missed) and 76.8 ps among the registers | route-7 |
-| port register latency, west and east | within 20 ps | 23.0 ps (missed) | route-7 |
-| static IR drop | at most 2% per rail | VDD 1.69%, VSS 1.63% (estimates: the SRAM power is taken from the specification) | route-7, signoff ir |
-| power | | 82.0 mW on the resident workload (estimate, typical-only SRAM models) | route-7, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 2.6 ps on every boundary path at each corner (fill bus within 0.6 ps) | route-7 |
+| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-8 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-8, signoff drc |
+| SLVT share | at most 28% of cells | 0.04% (25 of 65,937 cells) | route-8 |
+| clock slew at TT | at most 60 ps | 59.89 ps at worst, no clock pin over | route-8, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 414.1 ps and 108.9 ps among the registers (both missed) | route-8 |
+| port register latency, west and east | within 20 ps | 25.5 ps (missed) | route-8 |
+| static IR drop | at most 2% per rail | VDD 1.69%, VSS 1.50% (estimates: the SRAM power is taken from the specification) | route-8, signoff ir |
+| power | | 82.3 mW on the resident workload (estimate, typical-only SRAM models) | route-8, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 2.6 ps on every boundary path at each corner (fill bus within 0.6 ps) | route-8 |
+
+Route-8 was built at commit 059fadb, with the hold swap stage of 4be1902. Later commits change the clock tree
+stage (run record "Clock tree in SLVT with a fill port tree"), which has been taken only through global route.
 
 ## Layout of the repository
 
@@ -69,7 +71,7 @@ Other targets:
 | target | what it does |
 | --- | --- |
 | `make finish` | the flow through clock tree, global and detailed routing, the ECO stage and finish to `6_final.odb` and `6_final.gds` |
-| `make eco` | the ECO stage alone: slew, setup and hold repair on the routed database, with extracted parasitics, then every net routed again from its guides |
+| `make eco` | the ECO stage alone: rounds of slew, setup and hold repair on the routed database, with extracted parasitics, each followed by a reroute of every net from its guides, then threshold swaps for the hold left over |
 | `make routed-picture` | the layout picture of `6_final.odb` (runs/routed.png) |
 | `make signoff` | rebuilds the layout through GDS, runs `signoff run signoff/dsc.toml` and every own check (use `-k`) |
 | `make own-checks` | Vt mix, clock insertion, skew and port register latency, pin twins and the three-cycle pass-through on the routed database |
@@ -100,25 +102,34 @@ Closed:
   "Mutant survivors"), and the specification gives the reason for each.
 - Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, a clock tree with our
   own trunk, leaf-level clock gates, SRAM taps and leaf balance, global and detailed routing with no violation,
-  the ECO stage, GDS.
-- `make -k signoff` from an empty build folder through GDS, signoff, the own checks, the views and the
-  two-instance comparison (run route-7).
-- On route-7, signoff passes every check but slack, electrical and clocks; hold passes at every corner, and the
-  static IR drop is 1.69% on VDD and 1.63% on VSS.
-- Own checks on route-7: scan flush through the nine chains, four-state reset check, Vt mix, pass-through latency,
-  floorplan and pin twins pass, and so does the register skew of the clock tree check. The two-instance comparison agrees within 2.6 ps on every
-  boundary path at SS, TT and FF (limit 5).
+  the ECO stage in up to three rounds on extracted parasitics, the hold swap stage, GDS.
+- `make -k signoff` from an empty build folder through GDS, the ECO stage in rounds, the hold swap stage, signoff,
+  the own checks, the views and the two-instance comparison (run route-8, run record "Clean build route-8").
+- On route-8, `signoff run` ends `SIGNOFF PASS`: setup +7.6 ps at SS, hold +0.9 ps at FF, no pin over the slew
+  limit, no clock pin over 60 ps at TT, and a static IR drop of 1.69% on VDD and 1.50% on VSS.
+- Own checks on route-8: scan flush through the nine chains, four-state reset check, Vt mix, pass-through latency,
+  floorplan and pin twins pass. The two-instance comparison agrees within 2.6 ps on every boundary path at SS, TT
+  and FF (limit 5).
 
-Open (each is a row in signoff/pending):
-- Setup: -4.4 ps at SS on seven paths from `vox_ready` into the output FIFO. The port budget counts from the
-  register at the mean clock arrival. The ECO stage timed it against the register that the clock tree stage had
-  chosen, and read +13.0 ps, while signoff finds that register again on its own extraction.
-- Slew: nine pins over 320 ps at SS, up to 343 ps. The ECO stage repairs slew to 288 ps on estimated wires, and
-  these nets came out longer after its reroute.
-- Clock slew: 114 of 12,888 clock pins over 60 ps at TT, up to 85.9 ps, in the ring registers and behind tag store
-  gates, where a gate drives up to 20 registers.
-- Clock tree: insertion 381.4 ps (350) and fill port registers 23.0 ps apart (20). The root stage takes about
-  68 ps behind the two-buffer trunk, and a gate-level leaf 40 to 75 ps.
+Open:
+- Clock tree (a row in signoff/pending): on route-8 insertion is 414.1 ps (350), register skew 108.9 ps (80) and
+  the fill port registers are 25.5 ps apart (20). The latest registers sit behind clock gate copies that the ECO
+  stage added to meet the clock slew limit; route-7's tree without them read 381.4, 76.8 and 23.0 ps. The clock
+  tree stage of the current commit, with SLVT clock cells, split branches, gates split by spread and a mirrored
+  fill port tree, reads 305.5, 52.7 and 4.2 ps at global route on route-8's placement, with no clock pin over
+  50 ps at TT (run record "Clock tree in SLVT with a fill port tree"). It has not been routed yet.
 - CI takes about 30 minutes against the aim of 20; global placement alone is 7 to 11 of them (run record "CI
   time").
-- Release 1.0 has not been made, since signoff is open.
+
+## Release 1.0
+
+Release 1.0 is the layout of route-8 (commit 4be1902; its stages up to the ECO stage ran at 059fadb with the same
+inputs), with the views that `make views` built from it. `signoff run signoff/dsc.toml --release` on that database,
+in a run of its own after the recorded run, ended:
+
+```
+SIGNOFF PASS dsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+Release 1.0 is not signed off as a whole. The own clock tree check misses insertion (414.1 ps against 350), register
+skew (108.9 ps against 80) and the fill port spread (25.5 ps against 20), as listed in signoff/pending.
