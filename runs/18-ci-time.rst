@@ -138,3 +138,15 @@ Not measured
   error after the floorplan check and the early run ended, and the database was
   renamed ``3_place-failed.odb``. A first try of this was stopped by a SIGTERM
   from outside the run, which left the database in place.
+
+CI service
+----------
+
+The CI service ran ``.ci/run`` on a clean checkout of commit 3fdfbbc (release
+1.0) and passed in 893 seconds, about 15 minutes. That checkout has the clock
+tree stage of run record "Clock tree in SLVT with a fill port tree", which CI
+does not run, and the same flow through placement as the runs above. The
+service reports only the total time and the result, so the time by stage on
+its machine is not known. This is the only CI service time on record for the
+current flow; it meets the aim of 20 minutes, while runs on this shared
+machine took 30 to 32.

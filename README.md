@@ -63,8 +63,9 @@ synthesis, floorplan and placement of the full design, the placement checks (unc
 match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, and `signoff run --early` on
 the placed database. The function run goes beside the flow at low priority, and the three checks of the placed
 database start together, so `make test` runs up to five jobs. CI runs the same command through `.ci/run`, with
-`SKIP_REPORT_METRICS=1` so that ORFS writes no stage reports, and builds the same databases as `make signoff`. It took
-30 to 32 minutes on a shared machine, down from 42 (run record "CI time").
+`SKIP_REPORT_METRICS=1` so that ORFS writes no stage reports, and builds the same databases as `make signoff`. The CI
+service passed it in 15 minutes at commit 3fdfbbc; on a shared machine it took 30 to 32 minutes, down from 42 (run
+record "CI time").
 
 Other targets:
 
@@ -118,8 +119,8 @@ Open:
   tree stage of the current commit, with SLVT clock cells, split branches, gates split by spread and a mirrored
   fill port tree, reads 305.5, 52.7 and 4.2 ps at global route on route-8's placement, with no clock pin over
   50 ps at TT (run record "Clock tree in SLVT with a fill port tree"). It has not been routed yet.
-- CI takes about 30 minutes against the aim of 20; global placement alone is 7 to 11 of them (run record "CI
-  time").
+- CI time: the CI service passed `.ci/run` in 15 minutes at commit 3fdfbbc, within the aim of 20, while runs on
+  this shared machine take 30 to 32 minutes, of which global placement is 7 to 11 (run record "CI time").
 
 ## Release 1.0
 
