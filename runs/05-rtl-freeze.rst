@@ -6,7 +6,7 @@ From here an RTL change needs a reason from a report, a review case or a
 failing test, and its commit names that reason.
 
 The freeze follows the first clock tree and global route of the full design
-(:doc:`06-first-route`). Those runs asked for no RTL change. Their misses are
+(run record "First clock tree and global route"). Those runs asked for no RTL change. Their misses are
 in the clock tree and the flow's hold repair, not in the logic, and the
 placement of the same RTL met setup with +52.8 ps (run base-5).
 

@@ -49,7 +49,7 @@ nearly all scan inputs across branches of the tree. Repair brought setup to
 +0.2 ps with 62 buffers, and hold to -12.0 ps against the margin after 34
 minutes. The incremental reroute that follows the repair was stopped after
 8 minutes, because the same step of the trial on the base-4 placement
-(:doc:`07-flow-trial`) had not ended after 45.
+(run record "Flow trial on the base-4 placement (flow-1)") had not ended after 45.
 
 Run route-2 (commit 03502c0) skips the repair after global routing, so the
 routed design carries those setup and hold misses into the ECO that repairs

@@ -2,7 +2,7 @@ Routed design and the first whole sign-off run
 ===============================================
 
 Run route-4 (commit 87b16e6, clock tree and global route in
-:doc:`08-clock-tree`) is the first full-size ``dsc`` routed to GDS. The
+run record "Clock trunk, SRAM taps and leaf balance") is the first full-size ``dsc`` routed to GDS. The
 finish stage ran with commit e2bf173, which renames the nets that share a
 name with an instance before the netlist is written. Setup and hold were not
 repaired after global routing, so this database carries those misses. The
@@ -123,12 +123,12 @@ two-instance comparison (``make two-instance``) then failed on 966 rows:
 
 Fill port setup rows differ by 230 to 290 ps, and the ring rows by 5 to
 10 ns. On the placed database with ideal clocks the same comparison agreed
-within 1.0 ps (:doc:`04-two-instance`), so the difference comes with the
+within 1.0 ps (run record "Two-instance model comparison on the placed database"), so the difference comes with the
 propagated clock: the ring rows look like a clock edge taken the other way
 on one side, and the fill rows like the insertion delay counted once in the
 model and once more, or not at all, in the flat run. Both were traced later
 to the comparison's own top nets and to two faults of the models
-(:doc:`11-two-instance-routed`).
+(run record "Two-instance comparison on the routed database").
 
 ECO stage on the routed database
 --------------------------------
@@ -151,4 +151,4 @@ on two scan-enable pins without an access point (DRT-1231). The stage
 destroyed those two nets' wires and started the detailed route again from
 its first pass, as written. That second route was stopped unfinished when
 this record was committed. The ECO stage was run to the end on route-4
-later, in :doc:`12-eco-route-4`.
+later, in run record "ECO stage on route-4".

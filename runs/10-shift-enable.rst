@@ -1,7 +1,7 @@
 Scan enable of chain 8
 ======================
 
-The whole sign-off run on route-4 (:doc:`09-routed`) failed setup in mode
+The whole sign-off run on route-4 (run record "Routed design and the first whole sign-off run") failed setup in mode
 ``shift`` at every corner, -716.2 ps at SS, -375.5 ps at TT and -205.3 ps at
 FF. All 496 failing endpoints at SS were SE pins of the ring clock flops of
 chain 8, and every path started at ``scan_en``.

@@ -5,7 +5,7 @@ The hand-off models of ``dsc`` are accepted when two abutted copies, timed
 with the models, agree with flat timing of the extracted two-copy netlist
 within 5 ps on every boundary path at SS, TT and FF. On the routed database of
 route-4 (``6_final.odb``, SHA-256 beginning ``9607957431eac8d0``) the first
-comparison failed on all 966 rows (:doc:`09-routed`). Fill setup rows were
+comparison failed on all 966 rows (run record "Routed design and the first whole sign-off run"). Fill setup rows were
 164 to 365 ps apart and fill hold rows 31 to 186 ps, and the ring rows
 5 to 10.6 ns apart with setup and hold slack swapping sign. We traced it to
 one fault of the comparison and two of the models, and reran views and

@@ -2,10 +2,10 @@ ECO stage on route-4
 ====================
 
 The ECO stage (``flow/eco.tcl``) was run to the end on route-4's routed
-database (:doc:`09-routed`), as variant ``r4``, followed by finish and a whole
+database (run record "Routed design and the first whole sign-off run"), as variant ``r4``, followed by finish and a whole
 ``signoff run``. The stage and finish ran with the flow scripts of commit
 c568a9d. The sign-off ran from a checkout of e86c968, whose constraints still match
-route-4's ports: the later ``scan_en_ring`` port (:doc:`10-shift-enable`) is
+route-4's ports: the later ``scan_en_ring`` port (run record "Scan enable of chain 8") is
 named by the constraints from f37322c on and is missing in route-4, and a
 first attempt with those constraints failed to read them.
 

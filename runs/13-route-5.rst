@@ -11,7 +11,7 @@ made after route-4:
 - register arrays mapped to flip-flops before synthesis and no FSM
   recoding (3222a33), so that the rtl check pairs every register;
 - a scan enable of its own for chain 8, ``scan_en_ring``, timed on
-  ``ring_clk`` (0a0ad26, :doc:`10-shift-enable`);
+  ``ring_clk`` (0a0ad26, run record "Scan enable of chain 8");
 - one buffer beside each SRAM clock pin, fed from one driver at its tap
   (f8724a6), in place of one buffer shared by four banks;
 - the ECO stage routing every net afresh from its guides (c568a9d).

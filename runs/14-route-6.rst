@@ -3,7 +3,7 @@ Clean build route-6
 
 Run route-6 is ``make -k signoff`` on a clean checkout, with an empty HOME and
 an empty build folder, run on eight threads from the clock tree on. It takes
-in one change after the ``grp`` trial of :doc:`13-route-5`: each SRAM clock
+in one change after the ``grp`` trial of run record "Clean build route-5": each SRAM clock
 pin has a branch buffer of its own (commit 8df3b9b).
 
 Synthesis, floorplan and placement ran at e7fc3a5. The make was then stopped
@@ -97,7 +97,7 @@ From ``5_4_eco.rpt`` (OpenRCX parasitics at each corner, ps):
    detailed route violations: 0
 
 On route-4 the same stage added 2,554 buffers and ended at -140.8 ps setup
-and -6.8 ps hold (:doc:`12-eco-route-4`).
+and -6.8 ps hold (run record "ECO stage on route-4").
 
 Whole sign-off run
 ------------------
@@ -228,7 +228,7 @@ paths agree within 0.4 ps:
    ff     fill  hold    152       115.32      115.33          7.29  u1/fill_in_data[12]
    two_instance_compare: 6 failures against 5.0 ps
 
-On route-4 every row agreed within 1.64 ps (:doc:`11-two-instance-routed`).
+On route-4 every row agreed within 1.64 ps (run record "Two-instance comparison on the routed database").
 Why this one pin differs has not been traced.
 
 Since ``make -k signoff`` stops nothing on a miss, it ran every step and

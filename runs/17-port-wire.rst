@@ -3,7 +3,7 @@ Two-instance comparison: the port wire of fill_out_data[12]
 
 On route-6 the two-instance comparison agreed within 1.8 ps on every boundary
 pin but ``u1/fill_in_data[12]``, which missed by 5.8 to 8.8 ps at every
-corner (:doc:`14-route-6`). We traced that bit through both copies on
+corner (run record "Clean build route-6"). We traced that bit through both copies on
 route-6's database and found a layout fault that exposed a fault of the
 models. The views and the comparison were rebuilt from route-6's
 ``6_final.odb`` with this commit's scripts, in a folder of their own::
@@ -194,7 +194,7 @@ Not checked
   (219 ps) agreed by chance. On SS we also hung the west port net beyond the
   pin in place of the lumped load, which gave 265 ps at the pin, and did not
   keep it. A buffer at each ring clock pin, as noted in
-  :doc:`11-two-instance-routed`, would remove both long wires.
+  run record "Two-instance comparison on the routed database", would remove both long wires.
 - The ``port_fences.tcl`` change was tried on the stored global placement
   only. The next run must confirm that the port nets of the fill bits fall
   below 1 fF in the SPEF, that the port register checks and the clock tree

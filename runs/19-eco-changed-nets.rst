@@ -1,7 +1,7 @@
 ECO stage margins and a reroute of the changed nets
 ===================================================
 
-The ECO stage of route-6 (:doc:`14-route-6`) repaired to 5 ps of hold and
+The ECO stage of route-6 (run record "Clean build route-6") repaired to 5 ps of hold and
 to the slew limit itself on placement estimates, and then routed every net
 again, which took 68 of its 78 minutes and left hold at -0.3 ps (FF) and
 three pins over 320 ps at SS. We tried to route only the changed nets, and
@@ -39,7 +39,7 @@ for two causes that the kept wires could bring:
 - Wires that reach a pin away from its access points. Of 205,318 vias from
   M2 onto a pin in route-6's routed database, 18 are not at an access point
   (22 of 215,268 in route-4's), and none is on the pins where route-4
-  stopped (:doc:`12-eco-route-4`).
+  stopped (run record "ECO stage on route-4").
 
 Neither explains the stop on route-6, whose pin is on a new net, nor the
 three on route-4, which came in the third pass on kept nets. The kept wires

@@ -19,19 +19,19 @@ Changes
   floorplan. Route-6's die, sized on the first synthesis, read 55.8%.
 - Power grid. The M7, M8 and M9 straps are fitted to the core, so the outer
   straps of both nets lie equally far inside opposite edges, and M8 and M9
-  are twice as dense (:doc:`14-route-6` found VSS at 2.41% at the east edge,
+  are twice as dense (run record "Clean build route-6" found VSS at 2.41% at the east edge,
   where the last VSS straps lay 21 um inside the core).
 - Clock gates. Each gate drives its registers directly from their centre, at
   the leaf level of the register tree, split to at most 20 registers and
-  sized to them (:doc:`15-clock-gates`).
+  sized to them (run record "Clock gates at the leaf level").
 - Tag store enables. The entry clock gates open without the tag compare, a
   change after the RTL freeze (row R18 of the design review). The bench and
   the lookup pipeline model pass on it.
 - Port chains. The buffers and inverters between an output register and its
-  pin move with the register (:doc:`17-port-wire`), and the views time every
+  pin move with the register (run record "Two-instance comparison: the port wire of fill_out_data[12]"), and the views time every
   clocked output again at its pin.
 - ECO stage. Hold is repaired to 10 ps, and slew and capacitance to 10% under
-  their limits (:doc:`19-eco-changed-nets`).
+  their limits (run record "ECO stage margins and a reroute of the changed nets").
 
 Global route
 ------------

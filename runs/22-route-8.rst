@@ -289,7 +289,7 @@ first ECO round added to split a clock net over the slew limit. The copies
 are timed on estimated wires until the next extraction, and each round only
 sizes drivers after that, so nothing in the stage holds insertion or skew.
 The same copies pushed the fill port registers apart. The clock tree of
-:doc:`21-clock-tree-slvt` leaves no clock pin over 50 ps at TT at global
+run record "Clock tree in SLVT with a fill port tree" leaves no clock pin over 50 ps at TT at global
 route on this placement, so the ECO stage should have no clock net to split
 on it.
 
@@ -297,7 +297,7 @@ Open after route-8
 ------------------
 
 - The clock tree targets, above. The next clean build takes the tree of
-  :doc:`21-clock-tree-slvt` through routing and the ECO stage.
+  run record "Clock tree in SLVT with a fill port tree" through routing and the ECO stage.
 - The ECO stage times hold on estimated wires and loses 10 to 18 ps of it in
   every reroute. The hold swap stage mends the last picosecond or so without
   routing, but only where a slower twin keeps the setup margin.

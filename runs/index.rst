@@ -32,7 +32,7 @@ its DRC column the detailed router's own count.
      -
      -
      -
-     - :doc:`02-placement`
+     - "Trial placement at full size"
    * - base-3
      - c972bfa
      - detailed placement
@@ -42,7 +42,7 @@ its DRC column the detailed router's own count.
      -
      -
      - 9,608
-     - :doc:`02-placement`
+     - "Trial placement at full size"
    * - lead
      - 10f210f
      - detailed placement
@@ -52,7 +52,7 @@ its DRC column the detailed router's own count.
      -
      -
      -
-     - :doc:`02-placement`
+     - "Trial placement at full size"
    * - base-4
      - 4374e7f
      - detailed placement
@@ -62,7 +62,7 @@ its DRC column the detailed router's own count.
      -
      -
      - 9,677
-     - :doc:`02-placement`
+     - "Trial placement at full size"
    * - base-5
      - 6d8c060
      - detailed placement
@@ -72,7 +72,7 @@ its DRC column the detailed router's own count.
      -
      -
      - 9,675
-     - :doc:`02-placement`
+     - "Trial placement at full size"
    * - route-1
      - 53a2d5f
      - global route, repair stopped
@@ -82,7 +82,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`06-first-route`
+     - "First clock tree and global route"
    * - route-2
      - 03502c0
      - global route, detailed route running
@@ -92,8 +92,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`06-first-route`
-
+     - "First clock tree and global route"
    * - route-3
      - c2decd6
      - global route
@@ -103,7 +102,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`08-clock-tree`
+     - "Clock trunk, SRAM taps and leaf balance"
    * - route-4
      - 87b16e6
      - global route
@@ -113,7 +112,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`08-clock-tree`
+     - "Clock trunk, SRAM taps and leaf balance"
    * - route-4
      - 87b16e6, finish e2bf173
      - routed, GDS, whole signoff run
@@ -123,7 +122,7 @@ its DRC column the detailed router's own count.
      - 0
      - 0
      - 11,021
-     - :doc:`09-routed`
+     - "Routed design and the first whole sign-off run"
    * - route-4, ECO
      - 87b16e6, ECO c568a9d
      - ECO stage, GDS, whole signoff run
@@ -133,7 +132,7 @@ its DRC column the detailed router's own count.
      - 0
      - 0
      -
-     - :doc:`12-eco-route-4`
+     - "ECO stage on route-4"
    * - route-5
      - f37322c, from the tree c568a9d
      - global route, stopped with overflow
@@ -143,7 +142,7 @@ its DRC column the detailed router's own count.
      - 677
      -
      -
-     - :doc:`13-route-5`
+     - "Clean build route-5"
    * - grp
      - e99f23a
      - global route
@@ -153,7 +152,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`13-route-5`
+     - "Clean build route-5"
    * - grp
      - e99f23a
      - detailed route, before the ECO stage (extracted)
@@ -163,7 +162,7 @@ its DRC column the detailed router's own count.
      - 0
      - 0
      -
-     - :doc:`13-route-5`
+     - "Clean build route-5"
    * - route-6
      - e7fc3a5, from the tree 8df3b9b
      - global route
@@ -173,7 +172,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`14-route-6`
+     - "Clean build route-6"
    * - route-6
      - e7fc3a5, from the tree 8df3b9b
      - ECO stage, GDS, whole signoff run
@@ -183,7 +182,7 @@ its DRC column the detailed router's own count.
      - 0
      - 0
      - 10,677
-     - :doc:`14-route-6`
+     - "Clean build route-6"
    * - route-6, ECO margins
      - e7fc3a5, from the tree 8df3b9b, ECO 6ff0ad3
      - ECO stage up to the reroute (estimated)
@@ -193,7 +192,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`19-eco-changed-nets`
+     - "ECO stage margins and a reroute of the changed nets"
    * - oldtree
      - 0cb9be5
      - global route
@@ -203,7 +202,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`20-route-7`
+     - "Clean build route-7"
    * - route-7
      - f31c631
      - detailed placement
@@ -213,7 +212,7 @@ its DRC column the detailed router's own count.
      -
      -
      - 9,683
-     - :doc:`20-route-7`
+     - "Clean build route-7"
    * - route-7
      - f31c631
      - global route
@@ -223,7 +222,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`20-route-7`
+     - "Clean build route-7"
    * - route-7
      - f31c631, from the ECO stage 05d8841
      - ECO stage, GDS, whole signoff run
@@ -233,7 +232,7 @@ its DRC column the detailed router's own count.
      - 0
      - 0
      - 10,024
-     - :doc:`20-route-7`
+     - "Clean build route-7"
    * - route-8
      - 059fadb, hold swap 4be1902
      - ECO stage in three rounds, hold swap, GDS, whole signoff run
@@ -243,7 +242,7 @@ its DRC column the detailed router's own count.
      - 0
      - 0
      - 10,139
-     - :doc:`22-route-8`
+     - "Clean build route-8"
    * - mirror2
      - 43d0b13, on route-8's placement
      - global route
@@ -253,7 +252,7 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`21-clock-tree-slvt`
+     - "Clock tree in SLVT with a fill port tree"
    * - mirror3
      - 373e75d, on route-8's placement
      - global route
@@ -263,30 +262,29 @@ its DRC column the detailed router's own count.
      - 0
      -
      -
-     - :doc:`21-clock-tree-slvt`
-
-The lane count was chosen before these runs, in :doc:`01-lane-count`. The
-two-instance comparison on the placed database is in :doc:`04-two-instance`,
-and on the routed database in :doc:`11-two-instance-routed`. The RTL freeze
-is in :doc:`05-rtl-freeze`. The first trial of the clock tree and global route
-stages, on the base-4 placement, is in :doc:`07-flow-trial`. The separate scan
-enable of chain 8 was tried on a copy of route-4, in :doc:`10-shift-enable`.
+     - "Clock tree in SLVT with a fill port tree"
+The lane count was chosen before these runs, in run record "Lane count from the first synthesis". The
+two-instance comparison on the placed database is in run record "Two-instance model comparison on the placed database",
+and on the routed database in run record "Two-instance comparison on the routed database". The RTL freeze
+is in run record "RTL freeze". The first trial of the clock tree and global route
+stages, on the base-4 placement, is in run record "Flow trial on the base-4 placement (flow-1)". The separate scan
+enable of chain 8 was tried on a copy of route-4, in run record "Scan enable of chain 8".
 The ECO stage and a second whole sign-off run on route-4 are in
-:doc:`12-eco-route-4`, and the clean build route-5 and the scan chain
-grouping trial ``grp`` in :doc:`13-route-5`. The clean build route-6, from
-a clean checkout through ``make -k signoff``, is in :doc:`14-route-6`, and
+run record "ECO stage on route-4", and the clean build route-5 and the scan chain
+grouping trial ``grp`` in run record "Clean build route-5". The clean build route-6, from
+a clean checkout through ``make -k signoff``, is in run record "Clean build route-6", and
 the trace of its one two-instance miss, with views rebuilt from its database,
-in :doc:`17-port-wire`. The clock gates moved to the leaf level, tried on
+in run record "Two-instance comparison: the port wire of fill_out_data[12]". The clock gates moved to the leaf level, tried on
 route-6's placement through the clock tree and global route stages, are in
-:doc:`15-clock-gates`. The mutants that survive the bench are worked in
-:doc:`16-mutants`. The time of CI before and after running its steps side by
-side is in :doc:`18-ci-time`. The ECO stage's margins and a trial reroute of
-its changed nets on a copy of route-6 are in :doc:`19-eco-changed-nets`, and
+run record "Clock gates at the leaf level". The mutants that survive the bench are worked in
+run record "Mutant survivors". The time of CI before and after running its steps side by
+side is in run record "CI time". The ECO stage's margins and a trial reroute of
+its changed nets on a copy of route-6 are in run record "ECO stage margins and a reroute of the changed nets", and
 the clean build route-7, with the new outline, grid and clock tree, in
-:doc:`20-route-7`. The clock tree with SLVT cells, split branches and a
+run record "Clean build route-7". The clock tree with SLVT cells, split branches and a
 mirrored fill port tree, tried on route-8's placement through global route,
-is in :doc:`21-clock-tree-slvt`, and the clean build route-8, with the ECO
-stage in rounds and the hold swap stage, in :doc:`22-route-8`.
+is in run record "Clock tree in SLVT with a fill port tree", and the clean build route-8, with the ECO
+stage in rounds and the hold swap stage, in run record "Clean build route-8".
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
 
