@@ -370,12 +370,15 @@ estimate_parasitics -placement
 # leaves there, and route on M5 to M7 too.
 set_routing_layers -clock M5-M7
 
-# Only nets whose pins span more than wide_span um get double width and spacing. With the rule on all 174
-# nets above the leaves (variant mirror1), long data nets over the gather lines lost their M5 and M6 tracks,
-# ran on M3 at twice their length and missed setup by up to 180 ps at global route, while the branches below
-# the root had less than 7 ps of wire delay each.
+# Only nets whose pins span more than wide_span um get the rule. With it on all 174 nets above the leaves
+# (variant mirror1), long data nets over the gather lines lost their M5 and M6 tracks, ran on M3 at twice
+# their length and missed setup by up to 180 ps at global route, while the branches below the root had less
+# than 7 ps of wire delay each.
+# M5 keeps its own width and gets double spacing alone. Double-width M5 joined to its vias is not a rectangle,
+# and the detailed router of route-9's first try was still left with 207 RECTONLY violations on M5, all on
+# 22 clock nets under this rule, after 20 iterations.
 set wide_span 60.0
-create_ndr -name clock_wide -width {M5:M7 *2} -spacing {M5:M7 *2}
+create_ndr -name clock_wide -width {M6:M7 *2} -spacing {M5:M7 *2}
 set rule [$block findNonDefaultRule clock_wide]
 set upper 0
 set wide 0
