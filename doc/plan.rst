@@ -831,7 +831,7 @@ Clock structure
 
 The clock enters at the southwest corner. A trunk of two ``BUFx24``, one at
 the pin and one halfway, runs on M5 to M7 under a non-default rule (double
-width and spacing) to the root buffer at the centre of the registers, about
+spacing on M5 to M7 and double width on M6 and M7) to the root buffer at the centre of the registers, about
 170 um from the pin. A tree by region hangs from the root. The farthest
 registers lie about 150 + 107 = 257 um from the pin. Clock buffers and clock
 gates are SLVT. Nets above the leaves route on M5 to M7, and those whose pins
