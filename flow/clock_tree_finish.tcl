@@ -374,11 +374,12 @@ set_routing_layers -clock M5-M7
 # (variant mirror1), long data nets over the gather lines lost their M5 and M6 tracks, ran on M3 at twice
 # their length and missed setup by up to 180 ps at global route, while the branches below the root had less
 # than 7 ps of wire delay each.
-# M5 keeps its own width and gets double spacing alone. Double-width M5 joined to its vias is not a rectangle,
-# and the detailed router of route-9's first try was still left with 207 RECTONLY violations on M5, all on
-# 22 clock nets under this rule, after 20 iterations.
+# The rule doubles spacing and keeps the layers' own width. The LEF allows M5 to M7 only 1, 5, 9 and more
+# times their minimum width. Double-width M5 joined to its vias is not a rectangle, and route-9's first try
+# was left with 207 RECTONLY violations on it after 20 router iterations. Double-width M6 routed clean, but
+# the sign-off deck found three M6.W.3 markers (an even multiple of the minimum width) on route-9's second.
 set wide_span 60.0
-create_ndr -name clock_wide -width {M6:M7 *2} -spacing {M5:M7 *2}
+create_ndr -name clock_wide -spacing {M5:M7 *2}
 set rule [$block findNonDefaultRule clock_wide]
 set upper 0
 set wide 0
