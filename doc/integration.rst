@@ -10,13 +10,12 @@ fill request port on the north edge and its own voxel stream on the south
 edge, and takes ``clk`` from the SoC clock spine at its southwest corner. The
 ports and registers are specified in the Sabzevar-DSC interface document.
 
-Figures below name the run that made them. Route-8 is the last clean build
-(run record "Clean build route-8"), on a die of 206.388 x 147.420 um, and its
-database is the one of release 1.0. Its clock tree misses the insertion, skew
-and fill port latency targets, as given below. Pin offsets and strap
-positions that are given here for route-6, on its die of 203.364 x
-145.260 um, are replaced by the views of route-8, which ``make views``
-builds from its database.
+Figures below name the run that made them. Route-9 is the last clean build
+(run record "Clean build route-9"), on a die of 206.388 x 147.420 um. Release
+1.0 is the database of route-8, whose clock tree missed the insertion, skew
+and fill port latency targets. Pin offsets and strap positions that are given
+here for route-6, on its die of 203.364 x 145.260 um, are replaced by the
+views of route-9, which ``make views`` builds from its database.
 
 
 Abutment and pins
@@ -120,9 +119,9 @@ about 300 ps of the cycle for the difference in clock arrival between
 neighbours. Because every copy is the same layout, that difference is the
 skew between the SoC's taps of the two copies, plus the spread of latency
 among the fill port registers inside one copy. The specification limits that
-spread to 20 ps. In route-8 the fill port registers are clocked between
-338.1 and 363.6 ps at SS, a spread of 25.5 ps, which misses the limit
-(route-7 23.0 ps, route-6 26.5 ps).
+spread to 20 ps. In route-9 the fill port registers are clocked between
+266.8 and 272.3 ps at SS, a spread of 5.6 ps (route-8 25.5 ps, route-7
+23.0 ps, route-6 26.5 ps).
 
 
 Clock
@@ -135,7 +134,7 @@ delay behind it. ``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in
 ``shift``.
 
 The Liberty models carry the insertion delay of each clock as minimum and
-maximum clock tree path arcs on its pin. In the route-8 models (rising edge,
+maximum clock tree path arcs on its pin. In the route-9 models (rising edge,
 ps):
 
 .. list-table::
@@ -148,35 +147,36 @@ ps):
      - latest sink
    * - ``clk``
      - SS
-     - 188.6
-     - 398.4
+     - 153.1
+     - 285.1
    * - ``clk``
      - TT
-     - 151.7
-     - 317.7
+     - 124.4
+     - 231.8
    * - ``clk``
      - FF
-     - 130.1
-     - 273.8
+     - 107.7
+     - 204.7
    * - ``ring_clk_in``
      - SS
-     - 170.9
-     - 201.1
+     - 157.7
+     - 178.9
    * - ``ring_clk_in``
      - TT
-     - 128.7
-     - 156.0
+     - 124.7
+     - 143.2
    * - ``ring_clk_in``
      - FF
-     - 105.8
-     - 131.6
+     - 107.8
+     - 126.5
 
 The bank and weight table clock pins have only a typical macro model, so
-figures at SS and FF that rest on their load are estimates. The tree misses
-its limits in route-8 (insertion 414.1 ps against 350 ps, register skew
-108.9 ps against 80 ps, in the own clock check at SS without derates), and
-the clock tree stage has been rebuilt since, so these figures will change.
-The models of the run that is handed over are the ones to use.
+figures at SS and FF that rest on their load are estimates. In route-9 the
+own clock check, at SS without derates, reads an insertion of 299.9 ps
+against 350 ps and a register skew of 55.8 ps against 80 ps. Release 1.0,
+from route-8, had a tree that missed both (414.1 and 108.9 ps) and models
+with later clocks (398.4 ps at SS for the latest sink). The models of the
+run that is handed over are the ones to use.
 
 
 Configuration ring
@@ -353,7 +353,7 @@ The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (``flow/pdn.tcl``), which runs in a mesh of M7, M8 and M9 over M5 and M6
 straps and M1 and M2 rails. The M9 straps run north to south across the core,
 VDD and VSS in turn, and the SoC grid connects to them. The block has no
-supply ring. Signals use M1 to M7. In route-8 each net has 19 M9 straps,
+supply ring. Signals use M1 to M7. In route-9 each net has 19 M9 straps,
 1.6 um wide at a pitch of 10.8 um and spanning the core height, with ground
 first at the west edge and power last at the east edge. The LEF gives their
 positions.
@@ -363,8 +363,8 @@ the block's M9 supply pins. The drops of the levels add, so this 2% is the
 block's share of the SoC's budget, and the SoC grid's drop to the M9 pins must
 fit in what remains. The analysis takes the specification's 4 mW for each
 bank and 2 mW for the weight table, not figures from the macro models. In
-route-8 the drop was 1.69% on VDD and 1.50% on VSS (route-7 1.69% and 1.63%,
-and route-6, on the earlier grid, 1.78% and 2.41%).
+route-9 the drop was 1.70% on VDD and 1.50% on VSS (route-8 1.69% and 1.50%,
+route-7 1.69% and 1.63%, and route-6, on the earlier grid, 1.78% and 2.41%).
 
 
 Hand-off views
@@ -373,7 +373,7 @@ Hand-off views
 ``make views`` writes the views below into ``build/views`` from the routed
 database (``6_final.odb`` and ``6_final.gds`` of the flow), together with
 ``source.txt``, which names the database, its checksum and the commit of the
-scripts. The views of route-8 come from the database of commit 4be1902,
+scripts. The views of route-9 come from the database of commit d289809,
 with extracted parasitics and propagated clocks.
 
 .. list-table::
@@ -482,4 +482,6 @@ far less sensitive to the model. On route-7, whose output chains move with
 their port registers, every boundary path agrees within 2.6 ps at SS, TT and
 FF, and the fill bus within 0.6 ps (run record "Clean build route-7"). On
 route-8 every boundary path agrees within 2.55 ps, and the fill bus within
-0.53 ps (run record "Clean build route-8").
+0.53 ps (run record "Clean build route-8"). On route-9 every boundary path
+agrees within 0.85 ps, and the fill bus within 0.72 ps (run record "Clean
+build route-9").

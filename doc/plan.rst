@@ -830,8 +830,8 @@ Clock structure
 ===============
 
 The clock enters at the southwest corner. A trunk of two ``BUFx24``, one at
-the pin and one halfway, runs on M5 to M7 under a non-default rule (double
-spacing on M5 to M7 and double width on M6 and M7) to the root buffer at the centre of the registers, about
+the pin and one halfway, runs on M5 to M7 with double spacing, at the layers' own
+width, to the root buffer at the centre of the registers, about
 170 um from the pin. A tree by region hangs from the root. The farthest
 registers lie about 150 + 107 = 257 um from the pin. Clock buffers and clock
 gates are SLVT. Nets above the leaves route on M5 to M7, and those whose pins
@@ -890,39 +890,42 @@ the slow corner with the 5% late derate of the constraints:
    * - port driver and trunk buffer at the pin
      - 1
      - 45
-     - 32.5
+     - 36.0
    * - trunk to the root buffer at the centre
      - 2
      - 110
-     - 99.7
+     - 95.5
    * - branch levels to the farthest region
      - 3
      - 95
-     - 89.8
+     - 97.0
    * - lowest branch
      - 1
      - 40
-     - 54.7
+     - 30.9
    * - leaf buffer or gate, and the wire to the register
      - 1
      - 45
-     - 60.5
+     - 55.4
    * - insertion
      -
      - 335
-     - 337.2
+     - 314.9
 
 The 15 ps left to the 350 ps limit is kept for the detailed routes.
-The measured column is the clock path to the latest register of route-7
-(``u_gather.g_pair[1].g_slot[1].g_line[3].stored[51]``, behind a gather line
-gate) on the routed database with extracted parasitics, as the capture path
-of its worst setup check, that is with the early derate of 0.95. With the
-late derate the same stages come to about 373 ps, and route-7's own clock
-check, which takes the late arrival, gives 381.4 ps. The budget is missed at
-the root, which drives the far half of the trunk wire for 59 ps early, and at
-the lowest branch and the gate, which drive 14 and 16 loads (39 and 17 fF)
-with 52 to 55 ps of slew. On route-6's placement the same tree read 436.8 ps
-at global route (run record "Clock gates at the leaf level").
+The measured column is the clock path to the latest register of route-9
+(``u_prefetch.u_tags.entry[113].tag_q[4]``, behind a copy of its tag store
+entry's gate) on the routed database with extracted parasitics, as the launch
+path of its worst setup check, that is with the late derate of 1.05. The port
+term counts the input's own transition from the constraints' driving cell.
+Without derates the own clock check gives 299.9 ps for the same register. The
+branch levels are 2.0 ps over their budget, since the third of them, the
+driver of one part of a split net, takes 47.8 ps with the wire that reaches
+it. The gate is 10 ps over its budget, with six registers and 53 ps of slew
+at its output. The lowest branch and the
+trunk make up for both. On route-7's tree, without SLVT clock cells or split
+branches, the same path came to 373 ps with the late derate, and route-7's
+own clock check gave 381.4 ps.
 
 The ring clock is a separate tree from ``ring_clk_in`` on the west edge to the
 ring registers in the west strip and the output flops at the east edge.

@@ -263,6 +263,36 @@ its DRC column the detailed router's own count.
      -
      -
      - "Clock tree in SLVT with a fill port tree"
+   * - route-9, first try
+     - 3fdfbbc
+     - global route; detailed route stopped at iteration 20
+     - +9.8
+     - 0
+     - -4.9
+     - 0
+     - 207
+     -
+     - "Clean build route-9"
+   * - route-9, second try
+     - 03b8275
+     - ECO stage in one round, GDS, whole signoff run (drc fails)
+     - +27.8 (func), passes (shift)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 10,051
+     - "Clean build route-9"
+   * - route-9
+     - d289809
+     - ECO stage in one round, hold swap, GDS, whole signoff run (SIGNOFF PASS)
+     - +29.1 (func), passes (shift)
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 10,051
+     - "Clean build route-9"
 The lane count was chosen before these runs, in run record "Lane count from the first synthesis". The
 two-instance comparison on the placed database is in run record "Two-instance model comparison on the placed database",
 and on the routed database in run record "Two-instance comparison on the routed database". The RTL freeze
@@ -284,7 +314,9 @@ the clean build route-7, with the new outline, grid and clock tree, in
 run record "Clean build route-7". The clock tree with SLVT cells, split branches and a
 mirrored fill port tree, tried on route-8's placement through global route,
 is in run record "Clock tree in SLVT with a fill port tree", and the clean build route-8, with the ECO
-stage in rounds and the hold swap stage, in run record "Clean build route-8".
+stage in rounds and the hold swap stage, in run record "Clean build route-8". The clean build route-9, the
+first with that clock tree through routing, in three tries, is in run record
+"Clean build route-9".
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
 

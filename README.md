@@ -6,35 +6,33 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-8): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
+![Routed dsc (run route-9): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
 
-`signoff` passes the full-size design: `make -k signoff` from an empty build folder, through GDS, ended
-`SIGNOFF PASS` (run route-8, run record "Clean build route-8"). The design is not signed off as a whole, because
-the own clock tree check misses insertion (414.1 ps against 350), register skew (108.9 ps against 80) and the fill
-port spread (25.5 ps against 20), each listed in signoff/pending. The RTL was frozen at commit 4374e7f (run record
+`make -k signoff` from an empty build folder, through GDS, ended `SIGNOFF PASS` for the full-size
+design (run route-9, run record "Clean build route-9"), and every own check passes: clock tree, scan flush, reset,
+Vt mix, pass-through, floorplan and the two-instance comparison. The RTL was frozen at commit 4374e7f (run record
 "RTL freeze"); one change followed, to the tag store clock gate enables (row R18 of the design review).
 
 ## Targets
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +7.6 ps worst setup slack in mode func; mode shift passes | route-8, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+0.9 ps at FF) | route-8, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,600 after synthesis | route-8 |
+| core clock at SS | 1.0 GHz | +29.1 ps worst setup slack in mode func; mode shift passes | route-9, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+5.3 ps at FF) | route-9, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,600 after synthesis | route-9 |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-8 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-8, signoff drc |
-| SLVT share | at most 28% of cells | 0.04% (25 of 65,937 cells) | route-8 |
-| clock slew at TT | at most 60 ps | 59.89 ps at worst, no clock pin over | route-8, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 414.1 ps and 108.9 ps among the registers (both missed) | route-8 |
-| port register latency, west and east | within 20 ps | 25.5 ps (missed) | route-8 |
-| static IR drop | at most 2% per rail | VDD 1.69%, VSS 1.50% (estimates: the SRAM power is taken from the specification) | route-8, signoff ir |
-| power | | 82.3 mW on the resident workload (estimate, typical-only SRAM models) | route-8, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 2.6 ps on every boundary path at each corner (fill bus within 0.6 ps) | route-8 |
+| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-9 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-9, signoff drc |
+| SLVT share | at most 28% of cells | 1.96% (1,251 of 63,975 cells) | route-9 |
+| clock slew at TT | at most 60 ps | 50.21 ps at worst, no clock pin over | route-9, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 299.9 ps and 55.8 ps among the registers | route-9, own clock check |
+| port register latency, west and east | within 20 ps | 5.6 ps | route-9, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.70%, VSS 1.50% (estimates: the SRAM power is taken from the specification) | route-9, signoff ir |
+| power | | 83.8 mW on the resident workload (estimate, typical-only SRAM models) | route-9, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 0.85 ps on every boundary path at each corner | route-9 |
 
-Route-8 was built at commit 059fadb, with the hold swap stage of 4be1902. Later commits change the clock tree
-stage (run record "Clock tree in SLVT with a fill port tree"), which has been taken only through global route.
+Route-9 was built at commit d289809. Later commits change only records and documents.
 
 ## Layout of the repository
 
@@ -104,23 +102,23 @@ Closed:
 - Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, a clock tree with our
   own trunk, leaf-level clock gates, SRAM taps and leaf balance, global and detailed routing with no violation,
   the ECO stage in up to three rounds on extracted parasitics, the hold swap stage, GDS.
-- `make -k signoff` from an empty build folder through GDS, the ECO stage in rounds, the hold swap stage, signoff,
-  the own checks, the views and the two-instance comparison (run route-8, run record "Clean build route-8").
-- On route-8, `signoff run` ends `SIGNOFF PASS`: setup +7.6 ps at SS, hold +0.9 ps at FF, no pin over the slew
-  limit, no clock pin over 60 ps at TT, and a static IR drop of 1.69% on VDD and 1.50% on VSS.
-- Own checks on route-8: scan flush through the nine chains, four-state reset check, Vt mix, pass-through latency,
-  floorplan and pin twins pass. The two-instance comparison agrees within 2.6 ps on every boundary path at SS, TT
-  and FF (limit 5).
-
-Open:
-- Clock tree (a row in signoff/pending): on route-8 insertion is 414.1 ps (350), register skew 108.9 ps (80) and
-  the fill port registers are 25.5 ps apart (20). The latest registers sit behind clock gate copies that the ECO
-  stage added to meet the clock slew limit; route-7's tree without them read 381.4, 76.8 and 23.0 ps. The clock
-  tree stage of the current commit, with SLVT clock cells, split branches, gates split by spread and a mirrored
-  fill port tree, reads 305.5, 52.7 and 4.2 ps at global route on route-8's placement, with no clock pin over
-  50 ps at TT (run record "Clock tree in SLVT with a fill port tree"). It has not been routed yet.
+- `make -k signoff` from an empty build folder through GDS, the ECO stage, the hold swap stage, signoff, the own
+  checks, the views and the two-instance comparison (run route-9, run record "Clean build route-9").
+- On route-9, `signoff run` ends `SIGNOFF PASS`: setup +29.1 ps at SS, hold +5.3 ps at FF, no pin over the slew
+  limit, no clock pin over 60 ps at TT (50.21 ps at worst), and a static IR drop of 1.70% on VDD and 1.50% on VSS.
+- Own checks on route-9: clock tree (insertion 299.9 ps, register skew 55.8 ps, fill port spread 5.6 ps), scan
+  flush through the nine chains, four-state reset check, Vt mix, pass-through latency, floorplan and pin twins
+  pass. The two-instance comparison agrees within 0.85 ps on every boundary path at SS, TT and FF (limit 5).
 - CI time: the CI service passed `.ci/run` in 15 minutes at commit 3fdfbbc, within the aim of 20, while runs on
   this shared machine take 30 to 32 minutes, of which global placement is 7 to 11 (run record "CI time").
+
+Open:
+- Release: route-9 has not had its `signoff run --release`, which signoff allows only after the recorded run, so
+  release 1.0 (route-8) is still the last release.
+- Hold at FF passes by 5.3 ps. The ECO stage times hold on estimated wires, and its reroute gave back 4.7 ps of
+  the 10 ps margin on route-9.
+- signoff's drc runs its deck on a sample of 63 of the die's 315 windows. Its M6.W.3 markers on route-9's second
+  try came from that sample, so a rule broken only outside the drawn windows would not be seen.
 
 ## Release 1.0
 
