@@ -25,10 +25,10 @@ proc spread_of {pins} {
 # Groups are {net pins} pairs. Timing is read for all groups before the first edit of a round, since each
 # edit invalidates it. A group gets another buffer while its mean lies more than 0.6 of a buffer's
 # delay before the target, with the delay first taken as 20 ps and then as measured.
-proc delay_groups {groups target prefix} {
+proc delay_groups {groups target prefix {rounds 3} {off_macros 0}} {
     set block [ord::get_db_block]
     set buffer_delay 20.0
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         set next {}
         set buffered {}
         set means [lmap {name pins} $groups {mean_arrival $pins}]
@@ -53,8 +53,12 @@ proc delay_groups {groups target prefix} {
                 incr sum_x $x
                 incr sum_y $y
             }
-            $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-            $buffer setPlacementStatus PLACED
+            if {$off_macros} {
+                place_off_macros $buffer {*}[pin_location [sta::sta_to_db_pin [lindex $pins 0]]]
+            } else {
+                $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+                $buffer setPlacementStatus PLACED
+            }
             lappend next ${prefix}_${index}_net $pins
             lappend buffered $pins $mean
             incr ::clock_balance_buffers
@@ -223,3 +227,26 @@ estimate_parasitics -placement
 
 puts [format "clock_balance.tcl: %d delay buffers at early leaves; register skew %.1f -> %.1f ps, fill port registers %.1f ps apart (slow corner, before legalization)" \
     $::clock_balance_buffers $register_skew [spread_of $register_pins] [spread_of $fill_pins]]
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin is brought to the target that clock_tree_finish.tcl set for it, one delay buffer at a
+# time beside the pin.
+set sram_cells {}
+foreach cell [get_cells *] {
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend sram_cells $cell
+    }
+}
+set sram_pins [register_clock_pins $sram_cells]
+set groups [dict create]
+foreach pin $sram_pins {
+    dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+set before [lmap pin $sram_pins {get_property $pin arrival_max_rise}]
+set buffers_before $::clock_balance_buffers
+delay_groups $groups $::sram_clock_target clock_balance_sram 6 1
+estimate_parasitics -placement
+set after [lmap pin $sram_pins {get_property $pin arrival_max_rise}]
+puts [format "clock_balance.tcl: %d delay buffers at SRAM clock pins; SRAMs %.1f to %.1f ps -> %.1f to %.1f ps against %.1f ps (slow corner, before legalization)" \
+    [expr {$::clock_balance_buffers - $buffers_before}] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $::sram_clock_target]

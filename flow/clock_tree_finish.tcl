@@ -214,15 +214,24 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # Each SRAM is clocked through three buffers fed from the first net, going up the tree from the registers
-# that drive its inputs, that leads their mean arrival by DSC_SRAM_CLOCK_LEAD ps plus the buffers at the slow
-# corner. The SRAM then captures early enough that its 50 ps input hold is met mostly by the tree rather
-# than by hold buffers. The buffers keep the 25 fF clock pins off the tree. They stay LVT, since their
-# 130 ps was measured so.
-set lead $::env(DSC_SRAM_CLOCK_LEAD)
+# that drive its inputs, whose arrival lies the buffers' delay at the slow corner ahead of a target
+# DSC_SRAM_CLOCK_OFFSET ps before the latest register. clock_balance.tcl then brings each SRAM to that
+# target with delay buffers, and hold repair meets the banks' 50 ps input hold. On route-9 the SRAMs led
+# their input registers by 80 ps on purpose, so that the tree met that hold, and the skew over every sink
+# was 126.4 ps against the 80 ps limit. The buffers keep the 25 fF clock pins off the tree. They stay LVT,
+# since their 130 ps was measured so.
 set buffer_delay 130
 set driver_cell BUFx24_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
 set pin_cell BUFx12f_ASAP7_75t_L
+
+set latest_register 0.0
+foreach pin [all_registers -clock clk -clock_pins] {
+    if {![regexp {^(fakeram|ICG)} [get_property [$pin instance] ref_name]]} {
+        set latest_register [expr {max($latest_register, [get_property $pin arrival_max_rise])}]
+    }
+}
+set ::sram_clock_target [expr {$latest_register - $::env(DSC_SRAM_CLOCK_OFFSET)}]
 
 proc tree_input {pin} {
     foreach input [get_pins -of_objects [$pin instance] -filter "direction == input"] {
@@ -241,6 +250,7 @@ foreach cell [get_cells *] {
     }
 }
 
+set tap_limit [expr {$::sram_clock_target - $buffer_delay}]
 set sram_report {}
 set taps {}
 foreach cell $srams {
@@ -272,7 +282,7 @@ foreach cell $srams {
             break
         }
         set tap_arrival [get_property $driver arrival_max_rise]
-        if {$mean - $tap_arrival >= $lead + $buffer_delay} {
+        if {$tap_arrival <= $tap_limit} {
             break
         }
         set input [tree_input $driver]
@@ -288,6 +298,8 @@ foreach cell $srams {
 if {[llength $sram_report] != [llength $::sram_clock_pins]} {
     error "clock_tree_finish.tcl: hung [llength $sram_report] of [llength $::sram_clock_pins] SRAM clock pins"
 }
+puts [format "clock_tree_finish.tcl: latest register %.1f ps, SRAM clock target %.1f ps (slow corner, before legalization)" \
+    $latest_register $::sram_clock_target]
 foreach line $sram_report {
     puts "clock_tree_finish.tcl: $line"
 }

@@ -15,7 +15,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -repair_clock_nets -apply_ndr none \
                   -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
-export DSC_SRAM_CLOCK_LEAD = 80
+# SRAM clock pins are brought to 30 ps before the latest register, in the middle of the 60 ps over which
+# clock_balance.tcl spreads the registers, so that skew over every sink stays that of the registers.
+export DSC_SRAM_CLOCK_OFFSET = 30
 # Global-route parasitics read up to 100 ps worse than the placement estimate that the repair after the
 # tree sees (route-1, route-2), so that repair works to a setup margin.
 export SETUP_SLACK_MARGIN = 30

@@ -149,12 +149,6 @@ foreach clock_name {clk ring_clk} {
     lassign [spread [concat $registers $macros] $clock_name] count least most earliest first last
     puts "FIGURE ${clock_name}_sinks $count"
     puts "FIGURE ${clock_name}_macro_sinks [llength $macros]"
-    if {[llength $macros]} {
-        lassign [spread $registers $clock_name] register_count register_least register_most
-        if {$register_least ne ""} {
-            puts [format "FIGURE %s_register_skew_ps %.1f" $clock_name [expr {$register_most - $register_least}]]
-        }
-    }
     if {$count == 0 || $least eq ""} {
         fail "$clock_name reaches no sink"
         continue
@@ -163,16 +157,27 @@ foreach clock_name {clk ring_clk} {
     puts [format "FIGURE %s_insertion_ps %.1f" $clock_name $most]
     puts [format "FIGURE %s_skew_ps %.1f" $clock_name [expr {$most - $least}]]
     puts [format "FIGURE %s_skew_late_early_ps %.1f" $clock_name [expr {$most - $earliest}]]
-    # The SRAM clock pins are hung from the tree ahead of their input registers on purpose, so that their
-    # input hold is met by skew. Skew is judged among the registers, and the SRAM lead only reported.
+
+    # The SRAM lead is how far the earliest SRAM clock pin comes before the earliest register.
+    if {[llength $macros]} {
+        lassign [spread $registers $clock_name] register_count register_least register_most
+        lassign [spread $macros $clock_name] macro_count macro_least macro_most
+        if {$register_least ne "" && $macro_least ne ""} {
+            puts [format "FIGURE %s_register_skew_ps %.1f" $clock_name [expr {$register_most - $register_least}]]
+            puts [format "FIGURE %s_macro_latency_min_ps %.1f" $clock_name $macro_least]
+            puts [format "FIGURE %s_macro_latency_max_ps %.1f" $clock_name $macro_most]
+            puts [format "FIGURE %s_sram_lead_ps %.1f" $clock_name [expr {$register_least - $macro_least}]]
+        }
+    }
+
+    # Skew is judged over every sink, the SRAM clock pins included.
     if {$clock_name eq "clk"} {
         if {$most > $insertion_limit} {
             fail [format "clk insertion delay %.1f ps is over %.0f ps, at %s" $most $insertion_limit $last]
         }
-        lassign [spread $registers $clock_name] register_count register_least register_most register_earliest register_first register_last
-        if {$register_least ne "" && $register_most - $register_least > $skew_limit} {
-            fail [format "clk register skew %.1f ps is over %.0f ps, from %s (%.1f ps) to %s (%.1f ps)" \
-                [expr {$register_most - $register_least}] $skew_limit $register_first $register_least $register_last $register_most]
+        if {$most - $least > $skew_limit} {
+            fail [format "clk skew %.1f ps is over %.0f ps, from %s (%.1f ps) to %s (%.1f ps)" \
+                [expr {$most - $least}] $skew_limit $first $least $last $most]
         }
     }
 }
