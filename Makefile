@@ -47,9 +47,10 @@ test:
 signoff: signoff-run own-checks scan-flush reset-check views two-instance
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv. signoff refuses --release in the same run, since a release
-# compares its figures with that record, so the release is a later run of its own.
+# compares its figures with that record, so the release is a later run of its own. The views are built
+# first, because signoff compares them with the committed ones in views/.
 SIGNOFF_FLAGS ?=
-signoff-run: finish
+signoff-run: finish views
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/dsc
 
 own-checks scan-flush views: finish

@@ -372,9 +372,14 @@ Hand-off views
 
 ``make views`` writes the views below into ``build/views`` from the routed
 database (``6_final.odb`` and ``6_final.gds`` of the flow), together with
-``source.txt``, which names the database, its checksum and the commit of the
-scripts. The views of route-9 come from the database of commit d289809,
-with extracted parasitics and propagated clocks.
+``source.txt``, which names the database, its checksum, the run and the
+commit of the sources. The views of route-9 come from the database of commit
+d289809, with extracted parasitics and propagated clocks.
+
+The views of the release are committed in ``views/``, each with a header that
+names the run and the commit. The GDS, the netlist and the SPEF are not
+committed, and ``views/manifest.txt`` gives their size and SHA-256 instead, so
+that a rebuild from that commit can be compared with the release.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +388,8 @@ with extracted parasitics and propagated clocks.
    * - file
      - contents and how it is built
    * - ``dsc.gds``
-     - full layout, a copy of the flow's final GDS
+     - full layout, the flow's final GDS written again by KLayout without
+       time stamps
    * - ``dsc.lef``
      - abstract written by ``write_abstract_lef`` from the final database:
        outline, signal pins on their layers (M4 and M6 west and east, M5 north

@@ -26,10 +26,9 @@ def ports(netlist, module):
 def edges(pin_order):
     found = {}
     with open(pin_order) as table:
-        next(table)
-        for line in table:
-            edge, _, pin = line.split()[:3]
-            found.setdefault(pin.split("[")[0], set()).add(edge)
+        rows = [line.split() for line in table if line.strip() and not line.startswith("#")]
+    for edge, _, pin in (row[:3] for row in rows[1:]):
+        found.setdefault(pin.split("[")[0], set()).add(edge)
     return found
 
 

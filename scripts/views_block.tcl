@@ -1,5 +1,7 @@
 # Usage: VIEWS_ODB=... VIEWS_DIR=... openroad -no_init -exit scripts/views_block.tcl
-set out_dir $::env(VIEWS_DIR)
+# The views are written into VIEWS_DIR/work, and make gives them their headers in VIEWS_DIR.
+set out_dir $::env(VIEWS_DIR)/work
+file mkdir $out_dir
 read_db $::env(VIEWS_ODB)
 set block [ord::get_db_block]
 

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # ASAP7 has one set of extraction rules, so the three corners get the same RC and differ in their cells.
-set spef $out_dir/dsc_$corner.spef
+set spef $work_dir/dsc_$corner.spef
 switch $::env(VIEWS_PARASITICS) {
     extracted {
         set routed 0

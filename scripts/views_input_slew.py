@@ -39,10 +39,9 @@ def main():
     text = open(model).read()
     edges = {}
     with open(pin_order) as table:
-        next(table)
-        for line in table:
-            edge, _, pin = line.split()[:3]
-            edges[pin] = edge
+        rows = [line.split() for line in table if line.strip() and not line.startswith("#")]
+    for edge, _, pin in (row[:3] for row in rows[1:]):
+        edges[pin] = edge
     lines = []
     for pin, edge in sorted(edges.items()):
         twin = re.sub(r"_in(_|$|\[)", lambda match: "_out" + match.group(1), pin, count=1)

@@ -14,4 +14,4 @@ source constraints/dsc_$mode.sdc
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-write_sdc -no_timestamp $::env(VIEWS_DIR)/dsc_$mode.sdc
+write_sdc -no_timestamp $::env(VIEWS_DIR)/work/dsc_$mode.sdc

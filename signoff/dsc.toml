@@ -128,3 +128,49 @@ reason = "held by the ring from before the request until the acknowledge; the co
 workload = "test=workload"
 from_ns = "resident_start_ns"
 to_ns = "resident_end_ns"
+
+# HAND-OFF VIEWS
+# make views writes them into build/views before every whole run, and views-commit copies them into views/.
+[[rebuilt]]
+committed = "views/dsc.lef"
+built = "build/views/dsc.lef"
+
+[[rebuilt]]
+committed = "views/dsc.pins"
+built = "build/views/dsc.pins"
+
+[[rebuilt]]
+committed = "views/dsc_ss.lib"
+built = "build/views/dsc_ss.lib"
+
+[[rebuilt]]
+committed = "views/dsc_tt.lib"
+built = "build/views/dsc_tt.lib"
+
+[[rebuilt]]
+committed = "views/dsc_ff.lib"
+built = "build/views/dsc_ff.lib"
+
+[[rebuilt]]
+committed = "views/dsc_ss_early.lib"
+built = "build/views/dsc_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/dsc_tt_early.lib"
+built = "build/views/dsc_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/dsc_ff_early.lib"
+built = "build/views/dsc_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/dsc_func.sdc"
+built = "build/views/dsc_func.sdc"
+
+[[rebuilt]]
+committed = "views/dsc_shift.sdc"
+built = "build/views/dsc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/manifest.txt"
+built = "build/views/manifest.txt"

@@ -49,6 +49,7 @@ Route-9 was built at commit d289809. Later commits change only records and docum
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records, the layout pictures and signoff.csv, the figures of the last whole sign-off run as `signoff run --record` writes them |
+| views/ | the hand-off views of the released layout, as `make views` builds them, and the manifest of those kept out of git |
 
 ## Test
 
@@ -77,9 +78,45 @@ Other targets:
 | `make scan-flush` | shift simulation through the nine scan chains of a database |
 | `make reset-check` | four-state Icarus run of the RTL: no control output unknown after reset |
 | `make views`, `make two-instance` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, SDC) and the two-copy model comparison |
+| `make views-commit` | copies the views of the final database into views/, for a release |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make unit-cells` | cell counts by unit at N = 4, 8 and 16 |
 | `make check-flow-cases`, `make own-checks-cases`, `make scan-flush-cases`, `make reset-check-cases`, `make two-instance-case` | feed each own check its bad inputs from tests/cases/, and fail unless each is caught |
+
+## Hand-off views
+
+The views that an SoC reads are kept in views/, as `make views` builds them from the final database.
+
+| file | view |
+| --- | --- |
+| `dsc.lef` | abstract, with obstructions on M1 to M7 |
+| `dsc.pins` | edge, order, layer and offset of every signal pin |
+| `dsc_ss.lib`, `dsc_tt.lib`, `dsc_ff.lib` | timing models of mode `func` |
+| `dsc_ss_early.lib`, `dsc_tt_early.lib`, `dsc_ff_early.lib` | the same models with early clock-to-output arcs, for hold |
+| `dsc_func.sdc`, `dsc_shift.sdc` | constraints of both modes |
+| `manifest.txt` | size in bytes and SHA-256 of `dsc.gds`, `dsc.v` and the SPEF of each corner |
+
+Every file begins with a header that names `make views`, the run and the commit of its sources, and each Liberty
+model carries the same text in its library comment. That commit is the last one that changed rtl/, constraints/,
+flow/, scripts/, make/ or design.json, not HEAD, so that records, documents and the views themselves can be
+committed later without changing the views. A new run's views are committed in three steps: set `VIEWS_RUN_NAME`
+in make/views.mk and commit it with the run's sources, run `make views-commit` once the flow has finished, and
+commit views/. `make views-commit` refuses views of any other database, views with placement parasitics, and
+sources with uncommitted changes, because no commit would then hold what the header names.
+
+The GDS, the netlist and the SPEF are not committed. The project keeps netlists, GDS and SPEF out of git, and the
+SPEF would be too large for it in any case (42 MB a corner on route-10's placed database, before routing). Their
+size and SHA-256 are listed in the manifest instead. To get them, check out the commit that the header names,
+run `make -j4 views`, which builds the flow through GDS first, and compare `build/views/manifest.txt` with
+`views/manifest.txt` (`cmp` prints nothing when every file is equal). The netlist and the SPEF hold no time stamp,
+apart from the SPEF's `*DATE`, which is set to the date of that commit. The flow's GDS is written again by KLayout
+without the time stamps of its library and cell records.
+
+`make signoff` builds the views before `signoff run`, whose rebuilt check compares each committed view with the
+one just built: Liberty figures may differ by 1% or 0.5 ps, and every other file must be equal byte for byte.
+The manifest thus holds the GDS, the netlist and the SPEF of a whole run to those of the release. The Liberty
+models are compared by their figures alone, so a model whose header names another commit still passes. The
+headers of the LEF, the pin order, the SDC and the manifest name the same commit and are compared exactly.
 
 ## Tools
 
