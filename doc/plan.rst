@@ -871,11 +871,21 @@ buffers that brings the registers to the latest of the leaves that the tree
 builder gave them.
 
 Bank clock pins are taken off the tree before clock tree synthesis and hung
-from it ahead of their input registers, so that their 50 ps input hold is
-met by skew rather than by hold buffers. Each bank is fed through three
-buffers: one driver for all banks at the centre of their clock pins, a branch
-buffer of its own beside that driver, which drives a wire of its own to the
-bank, and a buffer beside the bank's clock pin.
+from it afterwards. Each bank is fed through three buffers: one driver for all
+banks at the centre of their clock pins, a branch buffer of its own beside that
+driver, which drives a wire of its own to the bank, and a buffer beside the
+bank's clock pin. The driver hangs from the highest net on the way up from the
+bank's input registers that lies the three buffers' delay ahead of a target
+30 ps before the latest register, and delay buffers beside each clock pin then
+bring the bank to that target. The banks therefore arrive in the middle of the
+60 ps over which the registers are spread, and skew over every sink is that of
+the registers. The banks' 50 ps input hold is met by the hold buffers of the
+repair after the tree.
+
+Up to route-9 the banks were clocked 80 ps ahead of their input registers, so
+that their input hold was met by skew. Route-9's skew over every sink was then
+126.4 ps, from a bank at 173.5 ps to a register at 299.9 ps, while its skew
+among the registers was 55.8 ps.
 
 The insertion budget counts the stages on the path to the latest register at
 the slow corner with the 5% late derate of the constraints:

@@ -316,7 +316,8 @@ mirrored fill port tree, tried on route-8's placement through global route,
 is in run record "Clock tree in SLVT with a fill port tree", and the clean build route-8, with the ECO
 stage in rounds and the hold swap stage, in run record "Clean build route-8". The clean build route-9, the
 first with that clock tree through routing, in three tries, is in run record
-"Clean build route-9".
+"Clean build route-9". The clean build route-10, with the SRAM clock pins in the
+register window and the hand-off views committed, is in run record "Clean build route-10".
 runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
 

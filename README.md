@@ -17,8 +17,8 @@ Vt mix, pass-through, floorplan and the two-instance comparison. The RTL was fro
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +29.1 ps worst setup slack in mode func; mode shift passes | route-9, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+5.3 ps at FF) | route-9, signoff |
+| core clock at SS | 1.0 GHz | +9.5 ps worst setup slack; mode shift passes | route-10, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.9 ps at FF) | route-10, signoff |
 | cells | about 50,000 (ceiling 100,000) | 62,600 after synthesis | route-9 |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
@@ -26,8 +26,8 @@ Vt mix, pass-through, floorplan and the two-instance comparison. The RTL was fro
 | routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-9, signoff drc |
 | SLVT share | at most 28% of cells | 1.96% (1,251 of 63,975 cells) | route-9 |
 | clock slew at TT | at most 60 ps | 50.21 ps at worst, no clock pin over | route-9, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 299.9 ps and 55.8 ps among the registers | route-9, own clock check |
-| port register latency, west and east | within 20 ps | 5.6 ps | route-9, own clock check |
+| clock insertion and skew | at most 350 ps and 80 ps | 288.4 ps and 58.1 ps over every sink (register skew 58.1 ps, SRAM clock pins 243.3 to 263.2 ps) | route-10, own clock check |
+| port register latency, west and east | within 20 ps | 4.0 ps | route-10, own clock check |
 | static IR drop | at most 2% per rail | VDD 1.70%, VSS 1.50% (estimates: the SRAM power is taken from the specification) | route-9, signoff ir |
 | power | | 83.8 mW on the resident workload (estimate, typical-only SRAM models) | route-9, signoff power |
 | Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 0.85 ps on every boundary path at each corner | route-9 |
@@ -150,6 +150,12 @@ Closed:
   this shared machine take 30 to 32 minutes, of which global placement is 7 to 11 (run record "CI time").
 
 Open:
+- Route-10 (run record "Clean build route-10") ends `SIGNOFF PASS` with rebuilt 11 of 11, and every own check
+  passes with skew judged over every sink. Its `signoff run --release` was started at the end of the session and
+  its verdict is not recorded, so release 1.1 is not yet marked. Other rows of the targets table still give
+  route-9's figures.
+- The drc check's draws reached 230 of the 315 windows over 39 seeds. Twenty seeds covering those ran and passed;
+  the 85 windows over the macros and at the corners are not checked.
 - Release: route-9 has not had its `signoff run --release`, which signoff allows only after the recorded run, so
   release 1.0 (route-8) is still the last release.
 - Hold at FF passes by 5.3 ps. The ECO stage times hold on estimated wires, and its reroute gave back 4.7 ps of
