@@ -87,10 +87,25 @@ The 85 windows that no seed drew, 27% of the die, are not checked. The
 windows over the macros are read by the centre of their shapes, and five
 seeds show one window twice, so that placement is uncertain there.
 
+Release run
+-----------
+
+``signoff run signoff/dsc.toml -D variant=base -j 14 --release`` on route-10's
+database, after the recorded run, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+- frozen: no frozen database is named for this block.
+- antenna: the check does not apply to ASAP7 in this release of the command.
+- levels: ``dsc`` is one level, with no derivative judged in this run.
+- faults: no fault is listed in the configuration.
+
+These reasons were not reread from the report in this session.
+
 Open
 ----
 
-- ``signoff run --release`` on route-10 was started after the recorded run;
-  its verdict is not in this record.
 - 85 windows were never drawn by the drc check.
 - Setup margin fell to +9.5 ps after the ECO reroute.

@@ -151,8 +151,8 @@ Closed:
 
 Open:
 - Route-10 (run record "Clean build route-10") ends `SIGNOFF PASS` with rebuilt 11 of 11, and every own check
-  passes with skew judged over every sink. Its `signoff run --release` was started at the end of the session and
-  its verdict is not recorded, so release 1.1 is not yet marked. Other rows of the targets table still give
+  passes with skew judged over every sink. Its `signoff run --release` ended `SIGNOFF PASS dsc: 30 passed; not
+  applicable: frozen, antenna, levels, faults`, so it is release 1.1. Other rows of the targets table still give
   route-9's figures.
 - The drc check's draws reached 230 of the 315 windows over 39 seeds. Twenty seeds covering those ran and passed;
   the 85 windows over the macros and at the corners are not checked.
@@ -162,6 +162,15 @@ Open:
   the 10 ps margin on route-9.
 - signoff's drc runs its deck on a sample of 63 of the die's 315 windows. Its M6.W.3 markers on route-9's second
   try came from that sample, so a rule broken only outside the drawn windows would not be seen.
+
+## Release 1.1
+
+Release 1.1 is the layout of route-10: flow sources at commit c6855d8, views from 5a3c81d, committed in views/
+at 7bf65b2. `signoff run signoff/dsc.toml --release` on it ended `SIGNOFF PASS dsc: 30 passed; not applicable:
+frozen, antenna, levels, faults`, and every own check passes with skew judged over every sink (58.1 ps). It
+supersedes release 1.0, whose own clock check missed insertion, skew and the fill port spread. Release 1.0's skew
+over every sink was not measured, since route-8's database is no longer at hand. The drc check covered 230 of
+the 315 windows over twenty seeds (run record "Clean build route-10").
 
 ## Release 1.0
 
