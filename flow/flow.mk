@@ -1,6 +1,12 @@
 # LOCATIONS
-FLOW_VARIANT ?= base
-FLOW_WORK := $(CURDIR)/build/flow
+# A derivative level has its own variant and build folder, and its settings in flow/LEVEL/settings.mk, which
+# its config.mk and config_route.mk read after dsc's.
+FLOW_VARIANT ?= $(if $(filter dsc,$(LEVEL)),base,$(LEVEL))
+FLOW_WORK := $(CURDIR)/$(BUILD)/flow
+FLOW_CONFIG_DIR := flow$(if $(filter-out dsc,$(LEVEL)),/$(LEVEL))
+FLOW_LEVEL_FILES := $(if $(filter-out dsc,$(LEVEL)),$(sort $(wildcard flow/$(LEVEL)/*)))
+FLOW_LEVEL_SETTINGS := $(filter %/settings.mk,$(FLOW_LEVEL_FILES))
+FLOW_SETTINGS := flow/config.mk $(FLOW_LEVEL_SETTINGS)
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/dsc/$(FLOW_VARIANT)
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/dsc/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
@@ -18,16 +24,20 @@ FLOW_CHECK = openroad -no_init -no_splash -exit -threads 4
 # to 28% of the cells, and ABC would take it freely).
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+# Thread counts are pinned, because the placer and the router give other results at another count: four
+# up to placement, twelve from the clock tree on. dsc8 routes on eight, so that it can run beside dsc.
+FLOW_CORES := 4
+ROUTE_CORES := $(if $(filter dsc,$(LEVEL)),12,8)
 ORFS_BASE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-    NUM_CORES=4 $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)")
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+    NUM_CORES=$(FLOW_CORES) $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)")
 ORFS = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # Settings from the clock tree on stand in config_route.mk, which includes config.mk, so that a change
-# there never redoes a placement. These stages run on twelve threads.
+# there never redoes a placement. These stages run on ROUTE_CORES threads.
 ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(CURDIR)/flow/config_route.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
-    NUM_CORES=12 $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)") DONT_USE_CELLS="$(FLOW_DONT_USE)"
+    DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG_DIR)/config_route.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+    NUM_CORES=$(ROUTE_CORES) $(if $(DESIGN_FILES),DESIGN_FILES="$(DESIGN_FILES)") DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # INPUTS BY STAGE
 # A stage is redone when the content of its inputs changes. Each stamp holds a hash of the inputs and of
@@ -37,8 +47,8 @@ ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # placement setting resynthesizes.
 FLOW_RTL = $(if $(DESIGN_FILES),$(DESIGN_FILES),$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("tb/")))'))
 SYNTH_SETTINGS = ^export (DESIGN_|PLATFORM|VERILOG_|ADDITIONAL_LIBS|CORNER |ASAP7_USE_VT|SYNTH_|ABC_|ADDER_)
-FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SDC)
-PLACE_INPUTS = flow/config.mk flow/port_fences.tcl flow/scan_stitch.tcl flow/place_supplies.tcl scripts/check_place.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SDC) $(FLOW_LEVEL_FILES)
+PLACE_INPUTS = $(FLOW_SETTINGS) flow/port_fences.tcl flow/scan_stitch.tcl flow/place_supplies.tcl scripts/check_place.tcl
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_gates.tcl flow/clock_tree_finish.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
     flow/stage_report.tcl
 GRT_INPUTS = flow/global_route_finish.tcl flow/stage_report.tcl
@@ -46,8 +56,8 @@ ECO_INPUTS = flow/eco.tcl flow/eco_split.tcl flow/net_names.tcl flow/stage_repor
 SWAP_INPUTS = flow/hold_swap.tcl flow/eco_split.tcl
 FINISH_INPUTS = flow/final_report_prepare.tcl flow/net_names.tcl flow/final_report_finish.tcl flow/stage_report.tcl
 
-# Each later stage hashes only its own section of config_route.mk.
-route_settings = awk '/^\# [A-Z ]+$$/ {on = ($$0 == "\# $(1)")} on' flow/config_route.mk
+# Each later stage hashes only its own section of config_route.mk, and of a level's settings.mk.
+route_settings = awk '/^\# [A-Z ]+$$/ {on = ($$0 == "\# $(1)")} on' flow/config_route.mk $(FLOW_LEVEL_SETTINGS)
 
 define stage_hash
 	@mkdir -p $(@D)
@@ -59,7 +69,7 @@ endef
 flow-hash-force:
 
 $(FLOW_STAMPS)/synth.hash: flow-hash-force
-	$(call stage_hash,grep -E '$(SYNTH_SETTINGS)' flow/config.mk; sha256sum $(FLOW_RTL) flow/synth_canonicalize.tcl)
+	$(call stage_hash,cat $(FLOW_SETTINGS) | grep -E '$(SYNTH_SETTINGS)'; sha256sum $(FLOW_RTL) flow/synth_canonicalize.tcl)
 
 $(FLOW_STAMPS)/floorplan.hash: $(FLOW_RESULTS)/1_synth.odb flow-hash-force
 	$(call stage_hash,sha256sum $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/synth.hash $(FLOW_RESULTS)/1_2_yosys.v)
@@ -167,14 +177,14 @@ check-place: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) FLOW_SDC=$(FLOW_SDC) $(FLOW_CHECK) scripts/check_place.tcl
 
 check-floorplan: $(PLACED_ODB)
-	PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_CHECK) scripts/check_floorplan.tcl
+	PLACED_ODB=$(PLACED_ODB) FLOORPLAN_ODB=$(FLOW_RESULTS)/2_1_floorplan.odb FLOW_CONFIG="$(FLOW_SETTINGS)" $(FLOW_CHECK) scripts/check_floorplan.tcl
 
 early: $(PLACED_ODB)
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --early $(PLACED_ODB) -j $(JOBS) --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --early $(PLACED_ODB) -j $(JOBS) --out $(BUILD)/signoff/early
 
 # Every bad input in tests/cases/flow must make its check fail.
 check-flow-cases: $(PLACED_ODB)
-	tclsh scripts/check_flow_cases.tcl $(FLOW_RESULTS) $(FLOW_SDC)
+	CASES_WORK=$(BUILD)/flow/cases tclsh scripts/check_flow_cases.tcl $(FLOW_RESULTS) $(FLOW_SDC)
 
 # PICTURE
 .PHONY: flow-picture routed-picture

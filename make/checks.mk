@@ -5,7 +5,7 @@ OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 OWN_FLOORPLAN_ODB = $(dir $(OWN_ODB))2_1_floorplan.odb
 OWN_CHECKS = vt_mix pass_through clock_tree floorplan
 OWN_CASES = $(sort $(wildcard tests/cases/checks/*.tcl)) tests/cases/flow/pin_twin_moved.tcl
-OWN_LOGS = build/checks
+OWN_LOGS = $(BUILD)/checks
 
 .PHONY: own-checks own-checks-cases
 own-checks:
@@ -13,7 +13,7 @@ own-checks:
 	@for file in $(OWN_ODB) $(OWN_FLOORPLAN_ODB); do test -f $$file || { echo "own-checks: $$file is missing"; exit 1; }; done
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
-	    CHECK_ODB=$(OWN_ODB) PLACED_ODB=$(OWN_ODB) FLOORPLAN_ODB=$(OWN_FLOORPLAN_ODB) \
+	    CHECK_ODB=$(OWN_ODB) PLACED_ODB=$(OWN_ODB) FLOORPLAN_ODB=$(OWN_FLOORPLAN_ODB) CHECK_WORK=$(OWN_LOGS) FLOW_CONFIG="$(FLOW_SETTINGS)" \
 	        $(FLOW_CHECK) scripts/check_$$check.tcl > $(OWN_LOGS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    grep -E '^(FIGURE|FAIL)' $(OWN_LOGS)/$$check.log || true; \
 	done; \
@@ -22,4 +22,4 @@ own-checks:
 
 # Every case in tests/cases/checks, and the moved pin twin, must make its check fail on a copy of OWN_ODB.
 own-checks-cases:
-	tclsh scripts/check_own_cases.tcl $(OWN_ODB) $(OWN_CASES)
+	CHECK_WORK=$(OWN_LOGS) CASES_WORK=$(OWN_LOGS)/cases FLOW_CONFIG="$(FLOW_SETTINGS)" tclsh scripts/check_own_cases.tcl $(OWN_ODB) $(OWN_CASES)

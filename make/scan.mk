@@ -27,7 +27,7 @@ RESET_REPLACE ?=
 
 .PHONY: reset-check reset-check-cases
 reset-check: $(CELL_MODELS)
-	tclsh scripts/reset_check.tcl build/reset $(CELL_MODELS) $(RESET_REPLACE)
+	tclsh scripts/reset_check.tcl $(BUILD)/reset $(CELL_MODELS) $(RESET_REPLACE)
 
 # Every bad RTL file under tests/cases/reset must make the check fail with the words on its expect line.
 reset-check-cases: $(CELL_MODELS)
@@ -36,12 +36,12 @@ reset-check-cases: $(CELL_MODELS)
 	    name=$$(basename $$case .sv); \
 	    expect=$$(sed -n 's|^// expect: ||p' $$case); \
 	    test -n "$$expect"; \
-	    if tclsh scripts/reset_check.tcl build/reset/$$name $(CELL_MODELS) $$case > build/reset/$$name.out 2>&1; then \
+	    if tclsh scripts/reset_check.tcl $(BUILD)/reset/$$name $(CELL_MODELS) $$case > $(BUILD)/reset/$$name.out 2>&1; then \
 	        echo "MISSED  $$name: the check passed"; missed=1; \
-	    elif line=$$(grep -m1 "FAIL.*$$expect" build/reset/$$name.out); then \
+	    elif line=$$(grep -m1 "FAIL.*$$expect" $(BUILD)/reset/$$name.out); then \
 	        echo "caught  $$name: $$line"; \
 	    else \
-	        echo "MISSED  $$name: no failure naming $$expect (see build/reset/$$name.out)"; missed=1; \
+	        echo "MISSED  $$name: no failure naming $$expect (see $(BUILD)/reset/$$name.out)"; missed=1; \
 	    fi; \
 	done; \
 	test $$missed = 0
@@ -53,7 +53,7 @@ SCAN_CHAINS ?= $(dir $(SCAN_ODB))scan_chains.txt
 
 .PHONY: scan-flush scan-flush-cases
 scan-flush: $(CELL_MODELS)
-	tclsh scripts/scan_flush.tcl build/scan $(SCAN_ODB) $(SCAN_CHAINS) $(CELL_MODELS)
+	tclsh scripts/scan_flush.tcl $(BUILD)/scan $(SCAN_ODB) $(SCAN_CHAINS) $(CELL_MODELS)
 
 # Every script under tests/cases/scan damages a copy of the database, which must then fail with the words on
 # its expect line. The chain report stays that of the undamaged database.
@@ -61,7 +61,7 @@ scan-flush-cases: $(CELL_MODELS)
 	@missed=0; \
 	for case in tests/cases/scan/*.tcl; do \
 	    name=$$(basename $$case .tcl); \
-	    work=build/scan/cases/$$name; \
+	    work=$(BUILD)/scan/cases/$$name; \
 	    expect=$$(sed -n 's|^# expect: ||p' $$case); \
 	    test -n "$$expect"; \
 	    mkdir -p $$work; \

@@ -7,7 +7,7 @@ VIEWS_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
 VIEWS_PARASITICS ?= extracted
 VIEWS_CLOCKS ?= $(if $(filter extracted,$(VIEWS_PARASITICS)),propagated,ideal)
-VIEWS_DIR := build/views
+VIEWS_DIR := $(BUILD)/views
 VIEWS_CORNERS := ss tt ff
 VIEWS_RUN = openroad -no_init -no_splash -exit -threads 1
 VIEWS_FORWARD := ring_clk_out=ring_clk_in
@@ -18,8 +18,13 @@ VIEWS_FORWARD := ring_clk_out=ring_clk_in
 # later commits and a whole run at any of them builds the same files. views-commit refuses sources with
 # uncommitted changes. A run built before its sources were committed thus takes the new commit, and only
 # its headers are written again. The run name lives in make/ as well, so it is committed with the sources.
-VIEWS_RUN_NAME := route-10
-VIEWS_INPUTS := rtl constraints flow scripts make design.json
+# A derivative level's own files are no input of dsc's views.
+VIEWS_RUN_NAME_dsc := route-11
+VIEWS_RUN_NAME_dsc8 := dsc8-1
+VIEWS_RUN_NAME := $(VIEWS_RUN_NAME_$(LEVEL))
+VIEWS_INPUTS := rtl constraints flow scripts make design.json \
+    $(if $(filter dsc,$(LEVEL)),':(exclude)flow/dsc8',designs/$(LEVEL).json)
+VIEWS_COMMIT_DIR := views$(if $(filter-out dsc,$(LEVEL)),/$(LEVEL))
 
 # CORNER LIBRARIES
 # The platform's lists, read from ORFS. The two SRAM macros have a typical view alone, which serves at
@@ -128,14 +133,14 @@ views-commit: views
 	    || { echo "views-commit: these views are not of the flow's final database with extracted parasitics and propagated clocks"; exit 1; }
 	@grep -qx "sources committed" $(VIEWS_DIR)/work/origin.txt \
 	    || { echo "views-commit: $(VIEWS_INPUTS) have uncommitted changes, so no commit holds the sources of these views"; exit 1; }
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
-	git status --short views
+	mkdir -p $(VIEWS_COMMIT_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT_DIR)/
+	git status --short $(VIEWS_COMMIT_DIR)
 
 # TWO-INSTANCE COMPARISON
 # Two abutted copies, timed with the Liberty models and flat with both netlists and their SPEF, must agree
 # within 5 ps on every boundary path at each corner.
-TWO_DIR := build/two_instance
+TWO_DIR := $(BUILD)/two_instance
 TWO_RUN = sta -no_init -no_splash -exit
 TWO_PROPAGATED = $(if $(filter propagated,$(VIEWS_CLOCKS)),1,0)
 

@@ -2,7 +2,12 @@
 package dsc_pkg;
 
   // SIZES
+  // The range-tap lane count is 4 unless a level's design description defines DSC_RANGE_LANES.
+`ifdef DSC_RANGE_LANES
+  parameter int RANGE_LANES = `DSC_RANGE_LANES;
+`else
   parameter int RANGE_LANES = 4;
+`endif
   parameter int AZ_LANES = RANGE_LANES / 4;
   parameter int EL_LANES = (RANGE_LANES >= 16) ? RANGE_LANES / 16 : 1;
   parameter int UNITS = 4;

@@ -40,8 +40,12 @@ set clock_net [[$block findBTerm clk] getNet]
 set routed [expr {$clock_net ne "NULL" && [$clock_net getWire] ne "NULL"}]
 set estimate [expr {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) in {placement global_route}}]
 if {$routed && !$estimate} {
-    file mkdir build/checks
-    set spef_file build/checks/[file rootname [file tail $odb_file]].spef
+    set check_work build/checks
+    if {[info exists ::env(CHECK_WORK)]} {
+        set check_work $::env(CHECK_WORK)
+    }
+    file mkdir $check_work
+    set spef_file $check_work/[file rootname [file tail $odb_file]].spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $spef_file

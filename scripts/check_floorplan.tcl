@@ -1,6 +1,7 @@
 # Usage: PLACED_ODB=... FLOORPLAN_ODB=... [FLOW_CONFIG=...] openroad -no_init -exit scripts/check_floorplan.tcl
 set placed_file $::env(PLACED_ODB)
 set floorplan_file $::env(FLOORPLAN_ODB)
+# FLOW_CONFIG may name several files, read in order, so that a level's settings override dsc's.
 set config_file flow/config.mk
 if {[info exists ::env(FLOW_CONFIG)]} {
     set config_file $::env(FLOW_CONFIG)
@@ -19,13 +20,15 @@ proc um {dbu} {
 
 # FLOW SETTINGS
 set settings [dict create]
-set config [open $config_file]
-foreach line [split [read $config] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+foreach file $config_file {
+    set config [open $file]
+    foreach line [split [read $config] "\n"] {
+        if {[regexp {^export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $config
 }
-close $config
 
 foreach {name expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $expected} {

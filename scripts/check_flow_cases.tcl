@@ -7,6 +7,9 @@ if {$pattern eq ""} {
     set pattern *
 }
 set work build/flow/cases
+if {[info exists ::env(CASES_WORK)]} {
+    set work $::env(CASES_WORK)
+}
 file mkdir $work
 set placed $results_dir/3_place.odb
 set floorplan $results_dir/2_1_floorplan.odb

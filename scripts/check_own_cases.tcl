@@ -4,6 +4,9 @@
 # there too proves nothing and counts as missed.
 set cases [lassign $argv database]
 set work build/checks/cases
+if {[info exists ::env(CASES_WORK)]} {
+    set work $::env(CASES_WORK)
+}
 file mkdir $work
 set floorplan [file join [file dirname $database] 2_1_floorplan.odb]
 set missed 0
