@@ -47,8 +47,9 @@ ORFS_ROUTE = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 # placement setting resynthesizes.
 FLOW_RTL = $(if $(DESIGN_FILES),$(DESIGN_FILES),$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("tb/")))'))
 SYNTH_SETTINGS = ^export (DESIGN_|PLATFORM|VERILOG_|ADDITIONAL_LIBS|CORNER |ASAP7_USE_VT|SYNTH_|ABC_|ADDER_)
-FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SDC) $(FLOW_LEVEL_FILES)
-PLACE_INPUTS = $(FLOW_SETTINGS) flow/port_fences.tcl flow/scan_stitch.tcl flow/place_supplies.tcl scripts/check_place.tcl
+FLOORPLAN_INPUTS = flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SDC) \
+    $(filter-out %/settings.mk,$(FLOW_LEVEL_FILES))
+PLACE_INPUTS = flow/config.mk flow/port_fences.tcl flow/scan_stitch.tcl flow/place_supplies.tcl scripts/check_place.tcl
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_gates.tcl flow/clock_tree_finish.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
     flow/stage_report.tcl
 GRT_INPUTS = flow/global_route_finish.tcl flow/stage_report.tcl
@@ -56,8 +57,10 @@ ECO_INPUTS = flow/eco.tcl flow/eco_split.tcl flow/net_names.tcl flow/stage_repor
 SWAP_INPUTS = flow/hold_swap.tcl flow/eco_split.tcl
 FINISH_INPUTS = flow/final_report_prepare.tcl flow/net_names.tcl flow/final_report_finish.tcl flow/stage_report.tcl
 
-# Each later stage hashes only its own section of config_route.mk, and of a level's settings.mk.
+# Each later stage hashes only its own section of config_route.mk, and of a level's settings.mk, whose
+# floorplan and placement sections enter those stages.
 route_settings = awk '/^\# [A-Z ]+$$/ {on = ($$0 == "\# $(1)")} on' flow/config_route.mk $(FLOW_LEVEL_SETTINGS)
+level_settings = $(if $(FLOW_LEVEL_SETTINGS),awk '/^\# [A-Z ]+$$/ {on = ($$0 == "\# $(1)")} on' $(FLOW_LEVEL_SETTINGS),true)
 
 define stage_hash
 	@mkdir -p $(@D)
@@ -72,10 +75,10 @@ $(FLOW_STAMPS)/synth.hash: flow-hash-force
 	$(call stage_hash,cat $(FLOW_SETTINGS) | grep -E '$(SYNTH_SETTINGS)'; sha256sum $(FLOW_RTL) flow/synth_canonicalize.tcl)
 
 $(FLOW_STAMPS)/floorplan.hash: $(FLOW_RESULTS)/1_synth.odb flow-hash-force
-	$(call stage_hash,sha256sum $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/synth.hash $(FLOW_RESULTS)/1_2_yosys.v)
+	$(call stage_hash,$(call level_settings,FLOORPLAN); sha256sum $(FLOORPLAN_INPUTS) $(FLOW_STAMPS)/synth.hash $(FLOW_RESULTS)/1_2_yosys.v)
 
 $(FLOW_STAMPS)/place.hash: $(FLOW_STAMPS)/floorplan.hash flow-hash-force
-	$(call stage_hash,sha256sum $(PLACE_INPUTS) $(FLOW_STAMPS)/floorplan.hash)
+	$(call stage_hash,$(call level_settings,PLACEMENT); sha256sum $(PLACE_INPUTS) $(FLOW_STAMPS)/floorplan.hash)
 
 $(FLOW_STAMPS)/cts.hash: $(FLOW_STAMPS)/place.hash flow-hash-force
 	$(call stage_hash,$(call route_settings,CLOCK TREE); sha256sum $(CTS_INPUTS) $(FLOW_STAMPS)/place.hash)

@@ -1,3 +1,4 @@
 # ORFS design configuration of the derivative dsc8 up to placement: dsc's, then dsc8's own settings.
-include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
-include $(dir $(lastword $(MAKEFILE_LIST)))settings.mk
+DSC8_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(DSC8_FLOW_DIR)../config.mk
+include $(DSC8_FLOW_DIR)settings.mk

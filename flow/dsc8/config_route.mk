@@ -1,3 +1,4 @@
 # ORFS design configuration of the derivative dsc8 from the clock tree on: dsc's, then dsc8's own settings.
-include $(dir $(lastword $(MAKEFILE_LIST)))../config_route.mk
-include $(dir $(lastword $(MAKEFILE_LIST)))settings.mk
+DSC8_FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+include $(DSC8_FLOW_DIR)../config_route.mk
+include $(DSC8_FLOW_DIR)settings.mk
