@@ -11,3 +11,5 @@ export VERILOG_DEFINES = -DDSC_RANGE_LANES=8
 # scan swap) and macros, 2.16 um between die and core edges.
 export DIE_AREA = 0 0 212.058 151.470
 export CORE_AREA = 2.16 2.16 209.898 149.310
+# The bank columns and the weight table are placed for eight range lanes (flow/dsc8/macros.tcl).
+export MACRO_PLACEMENT_TCL = $(DSC8_FLOW_DIR)macros.tcl
