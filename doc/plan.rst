@@ -964,6 +964,164 @@ clock buffers, clock gates and tie cells included. Tap, fill and decap cells
 have no function and are left out, and so are the macros.
 
 
+Derivative dsc8
+===============
+
+``dsc8`` is the same RTL at ``RANGE_LANES`` = 8, hardened as a second flat
+macro with top module ``dsc``, for an SoC that needs the planned
+125 Mvoxel/s. Its design description sets the define ``DSC_RANGE_LANES`` to
+8, which the package reads; without it the lane count stays 4, and ``dsc``'s
+synthesized netlist is unchanged by the define (SHA-256 533f8206802a8c01...
+before and after). Its builds stand in their own folder and variant
+(``make LEVEL=dsc8``), and its flow settings in ``flow/dsc8/``, which are
+read after ``dsc``'s.
+
+Size
+----
+
+Cells by unit from ``make unit-cells`` (Yosys with hierarchy kept, SS LVT):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - N = 4
+     - N = 8
+   * - range
+     - 4,894
+     - 8,799
+   * - azimuth
+     - 2,163
+     - 3,267
+   * - weights
+     - 2,194
+     - 2,194
+   * - other units
+     - 42,709
+     - 42,738
+   * - total
+     - 51,960
+     - 56,998
+
+The flow's flat synthesis of ``dsc8`` gives 69,554 cells and 9,574 um\ :sup:`2`
+(``dsc``: 62,600 cells, 8,724 um\ :sup:`2`), with 13,324 flops.
+
+Outline
+-------
+
+``scripts/die_size.py`` on ``dsc8``'s synthesized netlist, at 54% as for
+``dsc``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area
+   * - standard cells after synthesis
+     - 9,574 um\ :sup:`2`
+   * - growth when 13,324 flops are swapped for scan flops
+     - 971 um\ :sup:`2`
+   * - banks and weight table
+     - 5,979 um\ :sup:`2`
+   * - core needed at 54%
+     - 30,601 um\ :sup:`2`
+   * - die, 1.4:1 on whole rows
+     - 212.058 x 151.470 um, 32,121 um\ :sup:`2`
+   * - core
+     - 207.738 x 147.150 um, 30,569 um\ :sup:`2`, 54.1%
+
+The die area goal of ``dsc8``'s configuration is 31,600 to 32,700
+um\ :sup:`2`, one point of utilization either side, and the floorplan check
+holds the placed design to 54% within one point.
+
+Floorplan
+---------
+
+The bank band, the strips, the pins and the grid follow ``dsc``'s plan. The
+width budget and the weight table are placed for the wider lanes. On
+``dsc``'s placement, and on a first ``dsc8`` trial with ``dsc``'s plan
+stretched to the new die (run dsc8-t1), the placer puts the range lanes of
+all four bank pairs in and around channel B, beside the azimuth stage and
+the weight reads, while channel A holds the walker, the mapper and pair 0's
+gather slice. The lanes' growth therefore goes to channel B, and the weight
+table moves under channel B, next to the range and azimuth lanes that read
+it (``flow/dsc8/macros.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - west strip
+     - column 0
+     - channel A
+     - column 1
+     - centre
+     - column 2
+     - channel B
+     - column 3
+     - east strip
+     - total
+   * - 18
+     - 16.72
+     - 43.594
+     - 16.72
+     - 12
+     - 16.72
+     - 49.264
+     - 16.72
+     - 18
+     - 207.738
+
+The band stands from y = 32.40 to y = 117.60 um, the bank columns start at
+x = 20.142, 80.460, 109.188 and 175.176 um, and the weight table at
+x = 142.182 um on the core's south edge. At placement (ideal clocks, scan
+flops in, derates and uncertainty as in the constraints) this plan gave a
+worst setup slack of +20.3 ps with no failing endpoint and 383.8 mm of
+wire (HPWL), against -9.1 ps, -17.1 ps of total negative slack and
+390.5 mm for the stretched plan (run record "Derivative dsc8: trial netlist and floorplan").
+
+Clock budget
+------------
+
+The clock structure is ``dsc``'s. On the placed designs the centre of the
+registers lies 174.4 um (Manhattan) from the ``clk`` pin, against 172.1 um
+for ``dsc``, and the farthest register 169.9 um from that centre, against
+167.2 um. The two wire terms of ``dsc``'s budget grow in that ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - stages
+     - ``dsc`` budget (ps)
+     - ``dsc8`` budget (ps)
+   * - port driver and trunk buffer at the pin
+     - 1
+     - 45
+     - 45
+   * - trunk to the root buffer at the centre
+     - 2
+     - 110
+     - 112
+   * - branch levels to the farthest region
+     - 3
+     - 95
+     - 97
+   * - lowest branch
+     - 1
+     - 40
+     - 40
+   * - leaf buffer or gate, and the wire to the register
+     - 1
+     - 45
+     - 45
+   * - insertion
+     -
+     - 335
+     - 339
+
+This leaves 11 ps of the 350 ps limit for the detailed routes.
+
 Protocol model checks
 =====================
 
