@@ -293,6 +293,16 @@ its DRC column the detailed router's own count.
      - 0
      - 10,051
      - "Clean build route-9"
+   * - route-10
+     - c6855d8
+     - ECO stage in one round, hold swap, GDS, whole signoff run (SIGNOFF PASS), release run
+     - +9.5 (func), passes (shift)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10,083
+     - "Clean build route-10"
 The lane count was chosen before these runs, in run record "Lane count from the first synthesis". The
 two-instance comparison on the placed database is in run record "Two-instance model comparison on the placed database",
 and on the routed database in run record "Two-instance comparison on the routed database". The RTL freeze
@@ -324,3 +334,44 @@ runs/signoff.csv holds the figures of the last whole sign-off run, as
 Release 1.0 is route-8's layout, built from commit 4be1902. ``signoff run
 signoff/dsc.toml --release`` on it ended ``SIGNOFF PASS dsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The own clock tree
 check misses on it, so the release is not signed off as a whole.
+
+Derivative dsc8
+---------------
+
+Runs of ``dsc8``, the same RTL at ``RANGE_LANES`` = 8 on its own outline
+(``make LEVEL=dsc8``), under the same conditions and with the same columns as
+the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - standard-cell area (um2)
+     - record
+   * - dsc8-t1
+     - 4068054
+     - detailed placement, ``dsc``'s plan on the larger die
+     - -9.1
+     - -17.1
+     - -13.7
+     -
+     -
+     - 10,567
+     - "Derivative dsc8: trial netlist and floorplan"
+   * - dsc8-1
+     - ab804a3
+     - detailed placement
+     - +20.3
+     - 0
+     - -14.4
+     -
+     -
+     - 10,562
+     - "Derivative dsc8: trial netlist and floorplan"
