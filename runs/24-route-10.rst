@@ -97,12 +97,14 @@ database, after the recorded run, ended:
 
    SIGNOFF PASS dsc: 30 passed; not applicable: frozen, antenna, levels, faults
 
-- frozen: no frozen database is named for this block.
-- antenna: the check does not apply to ASAP7 in this release of the command.
-- levels: ``dsc`` is one level, with no derivative judged in this run.
-- faults: no fault is listed in the configuration.
+The reasons below are the notes of the same checks in route-11's report
+(run record "Clean build route-11"), whose configuration and layout are the
+same. Route-10's own report was not kept.
 
-These reasons were not reread from the report in this session.
+- frozen: "the configuration freezes nothing".
+- antenna: "the kit has no antenna rules".
+- levels: "no macro is a hardened block with a gds and no netlist".
+- faults: "no [[fault]] is listed for this run".
 
 Open
 ----

@@ -15,24 +15,35 @@ Vt mix, pass-through, floorplan and the two-instance comparison. The RTL was fro
 
 ## Targets
 
+Both levels are the same RTL: `dsc` at four range-tap lanes, and the derivative `dsc8` at eight (`make LEVEL=dsc8`),
+on an outline of its own (plan, section "Derivative dsc8").
+
+### dsc
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +9.5 ps worst setup slack; mode shift passes | route-10, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.9 ps at FF) | route-10, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,600 after synthesis | route-9 |
+| core clock at SS | 1.0 GHz | +9.5 ps worst setup slack; mode shift passes | route-11, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.9 ps at FF) | route-11, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,591 after synthesis | route-11, signoff size |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-9 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-9, signoff drc |
-| SLVT share | at most 28% of cells | 1.96% (1,251 of 63,975 cells) | route-9 |
-| clock slew at TT | at most 60 ps | 50.21 ps at worst, no clock pin over | route-9, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 288.4 ps and 58.1 ps over every sink (register skew 58.1 ps, SRAM clock pins 243.3 to 263.2 ps) | route-10, own clock check |
-| port register latency, west and east | within 20 ps | 4.0 ps | route-10, own clock check |
-| static IR drop | at most 2% per rail | VDD 1.70%, VSS 1.50% (estimates: the SRAM power is taken from the specification) | route-9, signoff ir |
-| power | | 83.8 mW on the resident workload (estimate, typical-only SRAM models) | route-9, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 0.85 ps on every boundary path at each corner | route-9 |
+| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-11 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-11, signoff drc |
+| SLVT share | at most 28% of cells | 1.94% (1,251 of 64,399 cells) | route-11, own Vt check |
+| clock slew at TT | at most 60 ps | 49.04 ps at worst | route-11, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 288.4 ps and 58.1 ps over every sink (register skew 58.1 ps, SRAM clock pins 243.3 to 263.2 ps) | route-11, own clock check |
+| port register latency, west and east | within 20 ps | 4.0 ps | route-11, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.70%, VSS 1.51% (estimates: the SRAM power is taken from the specification) | route-11, signoff ir |
+| power | | 83.9 mW on the resident workload (estimate, typical-only SRAM models) | route-11, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 1.25 ps on every boundary path at each corner | route-11 |
 
-Route-9 was built at commit d289809. Later commits change only records and documents.
+Route-11 is `make -k signoff` from an empty build folder at commit 4068054 (run record "Clean build route-11"). It
+rebuilt release 1.1's layout exactly: its GDS and netlist have route-10's SHA-256, and every figure above equals
+route-10's.
+
+### dsc8
+
+DSC8_TABLE
 
 ## Layout of the repository
 
