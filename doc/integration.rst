@@ -10,12 +10,15 @@ fill request port on the north edge and its own voxel stream on the south
 edge, and takes ``clk`` from the SoC clock spine at its southwest corner. The
 ports and registers are specified in the Sabzevar-DSC interface document.
 
-Figures below name the run that made them. Route-9 is the last clean build
-(run record "Clean build route-9"), on a die of 206.388 x 147.420 um. Release
-1.0 is the database of route-8, whose clock tree missed the insertion, skew
-and fill port latency targets. Pin offsets and strap positions that are given
-here for route-6, on its die of 203.364 x 145.260 um, are replaced by the
-views of route-9, which ``make views`` builds from its database.
+Figures below name the run that made them. Release 1.1 is the layout of
+route-10, built from flow sources at commit c6855d8 on a die of
+206.388 x 147.420 um (run record "Clean build route-10"). Route-11 is the same
+layout rebuilt from an empty build folder at the later commit 4068054, with
+the same result. Its GDS and netlist have route-10's SHA-256, and its views,
+which are the ones committed in ``views/``, differ from route-10's only in the
+header that names the run and the commit. Figures of route-11 therefore hold
+for release 1.1. Release 1.0 is the database of route-8, whose clock tree
+missed the insertion, skew and fill port latency targets.
 
 
 Abutment and pins
@@ -40,8 +43,7 @@ the pin's centre from the die's lower left corner.
   keep their place when the outline changes.
 
 Within a group, pins follow the order of the ports in the script and then
-ascending bit order. In route-6 the groups lie as below (``dsc.pins`` of
-route-6).
+ascending bit order. In route-11 the groups lie as below (``views/dsc.pins``).
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +53,7 @@ route-6).
      - edge
      - layer
      - placed by
-     - route-6 offset (um)
+     - route-11 offset (um)
    * - ``ring_in_valid``, ``ring_in_data`` bits 0 to 7, ``ring_clk_in``
      - west
      - M4, M6 alternating
@@ -62,7 +64,7 @@ route-6).
      - west
      - M4, M6 alternating
      - centred on die height
-     - 28.860 to 115.856
+     - 29.916 to 116.880
    * - ``ring_out_*``, ``ring_clk_out``, ``fill_out_*``
      - east
      - as the west twin
@@ -72,7 +74,7 @@ route-6).
      - north
      - M5
      - centred on die width
-     - 86.700 to 115.500
+     - 88.236 to 117.036
    * - ``clk``, ``rst_n``, ``ring_rst_n``
      - south
      - M5
@@ -87,11 +89,12 @@ route-6).
      - south
      - M5
      - centred on die width
-     - 63.660 to 138.540
+     - 65.196 to 140.076
 
-The floorplan check of route-6 matched all 162 west pins to their east twins
-in layer and offset, with none unmatched. On the new outline the fill bus,
-``req_*`` and ``vox_*`` move with the die size, and the other groups stay.
+The floorplan check of route-11 matched all 162 west pins to their east
+twins in layer and offset, with none unmatched. When the outline changes, the
+fill bus, ``req_*`` and ``vox_*`` move with the die size, and the other groups
+keep their offsets.
 
 
 Fill bus
@@ -104,7 +107,7 @@ with only the output buffers between the last register and the east pins, so
 latency is three cycles of ``clk`` in every copy, whatever the traffic, and
 the three registers have no reset. A beat that enters the row in cycle ``c``
 reaches the fourth copy's west edge in cycle ``c + 9`` and leaves it in cycle
-``c + 12``. In route-6 the pass-through check traced all 152 bits of the bus
+``c + 12``. In route-11 the pass-through check traced all 152 bits of the bus
 through exactly three flops each. The ``fill_out_*`` pins of the east-most
 copy are not used and may be left unconnected.
 
@@ -119,9 +122,9 @@ about 300 ps of the cycle for the difference in clock arrival between
 neighbours. Because every copy is the same layout, that difference is the
 skew between the SoC's taps of the two copies, plus the spread of latency
 among the fill port registers inside one copy. The specification limits that
-spread to 20 ps. In route-9 the fill port registers are clocked between
-266.8 and 272.3 ps at SS, a spread of 5.6 ps (route-8 25.5 ps, route-7
-23.0 ps, route-6 26.5 ps).
+spread to 20 ps. In route-11 the fill port registers are clocked between
+252.8 and 256.8 ps at SS, a spread of 4.0 ps (route-9 5.6 ps, route-8
+25.5 ps, route-7 23.0 ps, route-6 26.5 ps).
 
 
 Clock
@@ -134,8 +137,8 @@ delay behind it. ``clk`` runs at 1.0 GHz in ``func`` and 100 MHz in
 ``shift``.
 
 The Liberty models carry the insertion delay of each clock as minimum and
-maximum clock tree path arcs on its pin. In the route-9 models (rising edge,
-ps):
+maximum clock tree path arcs on its pin. In the route-11 models in
+``views/`` (rising edge, ps):
 
 .. list-table::
    :header-rows: 1
@@ -147,36 +150,41 @@ ps):
      - latest sink
    * - ``clk``
      - SS
-     - 153.1
-     - 285.1
+     - 206.4
+     - 273.5
    * - ``clk``
      - TT
-     - 124.4
-     - 231.8
+     - 166.1
+     - 221.0
    * - ``clk``
      - FF
-     - 107.7
-     - 204.7
+     - 145.2
+     - 194.2
    * - ``ring_clk_in``
      - SS
-     - 157.7
-     - 178.9
+     - 159.8
+     - 180.8
    * - ``ring_clk_in``
      - TT
-     - 124.7
-     - 143.2
+     - 126.1
+     - 144.8
    * - ``ring_clk_in``
      - FF
-     - 107.8
-     - 126.5
+     - 109.5
+     - 128.1
 
 The bank and weight table clock pins have only a typical macro model, so
-figures at SS and FF that rest on their load are estimates. In route-9 the
-own clock check, at SS without derates, reads an insertion of 299.9 ps
-against 350 ps and a register skew of 55.8 ps against 80 ps. Release 1.0,
-from route-8, had a tree that missed both (414.1 and 108.9 ps) and models
-with later clocks (398.4 ps at SS for the latest sink). The models of the
-run that is handed over are the ones to use.
+figures at SS and FF that rest on their load are estimates. In route-11 the
+own clock check, at SS without derates, reads an insertion of 288.4 ps
+against 350 ps and a skew of 58.1 ps over every sink against 80 ps. The
+register skew is the same 58.1 ps, and the SRAM clock pins are reached at
+243.3 to 263.2 ps. The ring clock reaches its registers within 187.8 ps, with
+27.6 ps of skew. Route-9 read an insertion of 299.9 ps and a register skew of
+55.8 ps, but its banks were clocked ahead of their registers, and its skew
+over every sink was 126.4 ps. Release 1.0, from route-8, had a tree that
+missed insertion and register skew (414.1 and 108.9 ps) and models with
+later clocks (398.4 ps at SS for the latest sink). The models of the run that
+is handed over are the ones to use.
 
 
 Configuration ring
@@ -190,8 +198,9 @@ data comes back. ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``.
 Each copy forwards its ring clock. ``ring_clk_out`` is ``ring_clk_in``
 through buffers, with no gate and no reset, so it runs whenever
 ``ring_clk_in`` runs. The models carry it as a combinational arc from
-``ring_clk_in`` (route-6 SS model, 186.0 ps at 23.04 fF, about one
-neighbour's ``ring_clk_in`` pin). Input is captured on the rising edge of
+``ring_clk_in``. In the route-11 SS model the rising edge takes 129.8 ps at
+1.44 fF and 134.0 ps at 2.88 fF, which bracket a neighbour's ``ring_clk_in``
+pin (2.03 to 2.60 fF in the same model). Input is captured on the rising edge of
 ``ring_clk`` at the west edge, and ``ring_out_*`` is launched on the falling
 edge at the east edge. The next copy therefore sees its data change half a
 period away from its own capture edge, and hold across the boundary does not
@@ -304,7 +313,7 @@ placement (``flow/scan_stitch.tcl``). Chains 0 to 7 take the ``clk`` flops in
 eight slices of equal count from west to east, and chain 8 takes the ring
 flops. The lengths are set by the flop count of the netlist, and the order
 within each chain by placement, so each run writes its chains to
-``scan_chains.txt`` beside its databases. In route-6:
+``scan_chains.txt`` beside its databases. In route-11:
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +343,9 @@ within each chain by placement, so each run writes its chains to
 The scan flops have only an inverting output, so a chain of odd length
 returns its input inverted. Chain 8 begins with the nine ring output flops,
 which capture on the falling edge. The four reset synchronizer flops are in no
-chain. In route-6 the scan flush simulation shifted through all nine chains
-(12,884 flops) on the final netlist with no wrong bit.
+chain. The floorplan check of route-11 finds all 12,884 scan flops in the
+nine chains. In route-6 the scan flush simulation shifted through all nine
+chains on the final netlist with no wrong bit.
 
 All chains shift at 100 MHz in mode ``shift``. ``scan_en`` also opens the
 clock gates. Each enable, scan input and scan output is timed with 450 ps of
@@ -353,18 +363,20 @@ The supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's grid
 (``flow/pdn.tcl``), which runs in a mesh of M7, M8 and M9 over M5 and M6
 straps and M1 and M2 rails. The M9 straps run north to south across the core,
 VDD and VSS in turn, and the SoC grid connects to them. The block has no
-supply ring. Signals use M1 to M7. In route-9 each net has 19 M9 straps,
-1.6 um wide at a pitch of 10.8 um and spanning the core height, with ground
-first at the west edge and power last at the east edge. The LEF gives their
-positions.
+supply ring. Signals use M1 to M7. In route-11 each net has 19 M9 straps,
+1.6 um wide at a pitch of 10.8 um and spanning the core height
+(y = 2.151 to 145.269 um). VDD and VSS alternate 5.4 um apart, with ground
+first at the west edge (x = 2.494 um) and power last at the east edge
+(x = 202.294 um). ``views/dsc.lef`` gives every position.
 
 The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is measured from
 the block's M9 supply pins. The drops of the levels add, so this 2% is the
 block's share of the SoC's budget, and the SoC grid's drop to the M9 pins must
 fit in what remains. The analysis takes the specification's 4 mW for each
 bank and 2 mW for the weight table, not figures from the macro models. In
-route-9 the drop was 1.70% on VDD and 1.50% on VSS (route-8 1.69% and 1.50%,
-route-7 1.69% and 1.63%, and route-6, on the earlier grid, 1.78% and 2.41%).
+route-11 the drop was 1.70% on VDD and 1.50% on VSS, as in route-9 (route-8
+1.69% and 1.50%, route-7 1.69% and 1.63%, and route-6, on the earlier grid,
+1.78% and 2.41%).
 
 
 Hand-off views
@@ -373,11 +385,12 @@ Hand-off views
 ``make views`` writes the views below into ``build/views`` from the routed
 database (``6_final.odb`` and ``6_final.gds`` of the flow), together with
 ``source.txt``, which names the database, its checksum, the run and the
-commit of the sources. The views of route-9 come from the database of commit
-d289809, with extracted parasitics and propagated clocks.
+commit of the sources. The views of route-11 come from the database of commit
+4068054, with extracted parasitics and propagated clocks.
 
 The views of the release are committed in ``views/``, each with a header that
-names the run and the commit. The GDS, the netlist and the SPEF are not
+names the run and the commit. Those now committed are route-11's, which equal
+release 1.1's apart from that header. The GDS, the netlist and the SPEF are not
 committed, and ``views/manifest.txt`` gives their size and SHA-256 instead, so
 that a rebuild from that commit can be compared with the release.
 
@@ -416,8 +429,9 @@ that a rebuild from that commit can be compared with the release.
      - constraints of both modes, read on the final database at SS with its
        parasitics and propagated clocks, and written back by the timer
 
-The netlist is that of the last routed database. Route-6 ended ``SIGNOFF
-OPEN``, so the netlist handed over from it is not a signed-off one.
+The netlist is that of the last routed database. Route-11's netlist has the
+SHA-256 of route-10's, whose whole sign-off run and release run ended
+``SIGNOFF PASS``.
 
 A top reads a model and its early copy together, for example
 ``read_liberty -max dsc_ss.lib`` and ``read_liberty -min dsc_ss_early.lib``.
@@ -490,4 +504,6 @@ FF, and the fill bus within 0.6 ps (run record "Clean build route-7"). On
 route-8 every boundary path agrees within 2.55 ps, and the fill bus within
 0.53 ps (run record "Clean build route-8"). On route-9 every boundary path
 agrees within 0.85 ps, and the fill bus within 0.72 ps (run record "Clean
-build route-9").
+build route-9"). On route-11 every boundary path agrees within 1.25 ps at
+each corner, and the fill bus within 0.72 ps. The largest difference is on
+the ring rows, at ``ring_in_valid`` for setup at SS.

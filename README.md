@@ -43,7 +43,7 @@ route-10's.
 
 ### dsc8
 
-DSC8_TABLE
+Its first full build, run dsc8-1, is in progress; its figures follow when its sign-off run ends.
 
 ## Layout of the repository
 
