@@ -80,3 +80,18 @@ at SS). The reset check passed.
 
 Not run here: the drc seeds of release 1.1 were not repeated, since the GDS
 is the one that they covered (run record "Clean build route-10").
+
+Release run
+-----------
+
+``signoff run signoff/dsc.toml -D variant=base -j 7 --release --out
+build/signoff/release`` on route-11's database, after the recorded run, took
+18 minutes and ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   SIGNOFF PASS dsc: 30 passed; not applicable: frozen, antenna, levels, faults
