@@ -885,7 +885,33 @@ repair after the tree.
 Up to route-9 the banks were clocked 80 ps ahead of their input registers, so
 that their input hold was met by skew. Route-9's skew over every sink was then
 126.4 ps, from a bank at 173.5 ps to a register at 299.9 ps, while its skew
-among the registers was 55.8 ps.
+among the registers was 55.8 ps. On route-10, and on its rebuild route-11,
+the own clock check reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-9
+     - route-11
+   * - insertion (latest sink)
+     - 299.9 ps
+     - 288.4 ps
+   * - skew over every sink
+     - 126.4 ps
+     - 58.1 ps
+   * - register skew
+     - 55.8 ps
+     - 58.1 ps
+   * - bank and table clock pins
+     - from 173.5 ps
+     - 243.3 to 263.2 ps
+   * - SRAM lead (earliest register less earliest SRAM pin)
+     - 70.6 ps
+     - -13.0 ps
+
+The route-9 lead is derived from its figures (earliest register at 299.9 less
+55.8 ps). The budget table below keeps route-9's measured column.
 
 The insertion budget counts the stages on the path to the latest register at
 the slow corner with the 5% late derate of the constraints:
