@@ -9,16 +9,19 @@ east edge, so the row needs no routing between copies. Each copy has its own
 fill request port on the north edge and its own voxel stream on the south
 edge, and takes ``clk`` from the SoC clock spine at its southwest corner. The
 ports and registers are specified in the Sabzevar-DSC interface document.
+An SoC that needs 125 Mvoxel/s uses the derivative ``dsc8`` instead, whose
+differences are given in the last section.
 
 Figures below name the run that made them. Release 1.1 is the layout of
 route-10, built from flow sources at commit c6855d8 on a die of
 206.388 x 147.420 um (run record "Clean build route-10"). Route-11 is the same
 layout rebuilt from an empty build folder at the later commit 4068054, with
-the same result. Its GDS and netlist have route-10's SHA-256, and its views,
-which are the ones committed in ``views/``, differ from route-10's only in the
-header that names the run and the commit. Figures of route-11 therefore hold
-for release 1.1. Release 1.0 is the database of route-8, whose clock tree
-missed the insertion, skew and fill port latency targets.
+the same result (run record "Clean build route-11"). Its GDS and netlist have
+route-10's SHA-256, and its views, which are the ones committed in
+``views/``, differ from route-10's only in the header that names the run and
+the commit. Figures of route-11 therefore hold for release 1.1. Release 1.0
+is the database of route-8, whose clock tree missed the insertion, skew and
+fill port latency targets.
 
 
 Abutment and pins
@@ -200,8 +203,8 @@ through buffers, with no gate and no reset, so it runs whenever
 ``ring_clk_in`` runs. The models carry it as a combinational arc from
 ``ring_clk_in``. In the route-11 SS model the rising edge takes 129.8 ps at
 1.44 fF and 134.0 ps at 2.88 fF, which bracket a neighbour's ``ring_clk_in``
-pin (2.03 to 2.60 fF in the same model). Input is captured on the rising edge of
-``ring_clk`` at the west edge, and ``ring_out_*`` is launched on the falling
+pin (2.03 to 2.60 fF in the same model). Input is captured on the rising
+edge of ``ring_clk`` at the west edge, and ``ring_out_*`` is launched on the falling
 edge at the east edge. The next copy therefore sees its data change half a
 period away from its own capture edge, and hold across the boundary does not
 depend on the ring clock insertion of either copy. Both sides are timed with
@@ -343,9 +346,8 @@ within each chain by placement, so each run writes its chains to
 The scan flops have only an inverting output, so a chain of odd length
 returns its input inverted. Chain 8 begins with the nine ring output flops,
 which capture on the falling edge. The four reset synchronizer flops are in no
-chain. The floorplan check of route-11 finds all 12,884 scan flops in the
-nine chains. In route-6 the scan flush simulation shifted through all nine
-chains on the final netlist with no wrong bit.
+chain. In route-11 the scan flush simulation shifted through all nine chains
+(12,884 flops) on the final netlist with no wrong bit.
 
 All chains shift at 100 MHz in mode ``shift``. ``scan_en`` also opens the
 clock gates. Each enable, scan input and scan output is timed with 450 ps of
@@ -370,13 +372,15 @@ first at the west edge (x = 2.494 um) and power last at the east edge
 (x = 202.294 um). ``views/dsc.lef`` gives every position.
 
 The static IR-drop limit of 2% per rail (12.6 mV at 0.63 V) is measured from
-the block's M9 supply pins. The drops of the levels add, so this 2% is the
+the block's M9 supply pins. The sign-off analysis gives its percentage of its
+0.70 V supply, so its 1.70% on VDD in route-11 is 11.9 mV, which is 1.89% of
+0.63 V. The drops of the levels add, so this 2% is the
 block's share of the SoC's budget, and the SoC grid's drop to the M9 pins must
 fit in what remains. The analysis takes the specification's 4 mW for each
 bank and 2 mW for the weight table, not figures from the macro models. In
-route-11 the drop was 1.70% on VDD and 1.50% on VSS, as in route-9 (route-8
-1.69% and 1.50%, route-7 1.69% and 1.63%, and route-6, on the earlier grid,
-1.78% and 2.41%).
+route-11 the drop was 1.70% on VDD and 1.51% on VSS, both worst at the
+weight table (route-9 1.70% and 1.50%, route-8 1.69% and 1.50%, route-7
+1.69% and 1.63%, and route-6, on the earlier grid, 1.78% and 2.41%).
 
 
 Hand-off views
@@ -430,8 +434,8 @@ that a rebuild from that commit can be compared with the release.
        parasitics and propagated clocks, and written back by the timer
 
 The netlist is that of the last routed database. Route-11's netlist has the
-SHA-256 of route-10's, whose whole sign-off run and release run ended
-``SIGNOFF PASS``.
+SHA-256 of route-10's, and the whole sign-off run and the release run of
+both ended ``SIGNOFF PASS``.
 
 A top reads a model and its early copy together, for example
 ``read_liberty -max dsc_ss.lib`` and ``read_liberty -min dsc_ss_early.lib``.
@@ -483,27 +487,174 @@ between the copies are top nets, which ``read_spef -path`` leaves without
 parasitics, so the flat case gets them from both copies' port nets, joined
 where the pins meet, in the units of the block's SPEF.
 
-The comparison has been run on the placed database, with placement
-parasitics and ideal clocks, and every boundary path agreed within 1.0 ps
-(run record "Two-instance model comparison on the placed database"). With a
-trial clock tree on the same placement the fill bus still agreed within
-1 ps, but the ring rows were about 70 ps apart, because the forwarded ring
-clock crosses the boundary on about 34 fF of wire behind one BUFx2.
+The comparison has been run on the placed database, with placement parasitics
+and ideal clocks, and every boundary path agreed within 1.0 ps (run record
+"Two-instance model comparison on the placed database"). With a trial clock
+tree on the same placement the fill bus still agreed within 1 ps, but the ring
+rows were about 70 ps apart, because the forwarded ring clock crosses the
+boundary on about 34 fF of wire behind one BUFx2.
 
 On the routed database of route-4, with the forwarded clock timed again and
 the input capacitance ranges in the models, every boundary path agrees within
 1.7 ps at each corner (run record "Two-instance comparison on the routed
 database"). On route-6, with every clocked output timed again at its pin,
-every boundary path agrees within 4.6 ps (run record "Two-instance
-comparison: the port wire of fill_out_data[12]"). The ring rows still rest on
-the forwarded clock's single BUFx2 behind about 2.6 kOhm of wire and read up
-to 4.6 ps apart at SS, and a buffer at each of the two pins would make them
-far less sensitive to the model. On route-7, whose output chains move with
-their port registers, every boundary path agrees within 2.6 ps at SS, TT and
-FF, and the fill bus within 0.6 ps (run record "Clean build route-7"). On
-route-8 every boundary path agrees within 2.55 ps, and the fill bus within
-0.53 ps (run record "Clean build route-8"). On route-9 every boundary path
-agrees within 0.85 ps, and the fill bus within 0.72 ps (run record "Clean
-build route-9"). On route-11 every boundary path agrees within 1.25 ps at
-each corner, and the fill bus within 0.72 ps. The largest difference is on
-the ring rows, at ``ring_in_valid`` for setup at SS.
+every boundary path agrees within 4.6 ps (run record "Two-instance comparison:
+the port wire of fill_out_data[12]"). The ring rows still rest on the
+forwarded clock's single BUFx2 behind about 2.6 kOhm of wire and read up to
+4.6 ps apart at SS, and a buffer at each of the two pins would make them far
+less sensitive to the model. On route-7, whose output chains move with their
+port registers, every boundary path agrees within 2.6 ps at SS, TT and FF, and
+the fill bus within 0.6 ps (run record "Clean build route-7"). On route-8
+every boundary path agrees within 2.55 ps, and the fill bus within 0.53 ps
+(run record "Clean build route-8"). On route-9 every boundary path agrees
+within 0.85 ps, and the fill bus within 0.72 ps (run record "Clean build
+route-9"). On route-11 every boundary path agrees within 1.25 ps at each
+corner, and the fill bus within 0.72 ps (run record "Clean build route-11").
+The largest difference is on the ring rows, at ``ring_in_valid`` for setup at
+SS.
+
+
+Derivative dsc8
+===============
+
+``dsc8`` is the same RTL hardened at eight range lanes, for an SoC that needs
+125 Mvoxel/s. With its blocks resident it converts one voxel every 8 cycles of
+``clk``, against 16 for ``dsc`` (run record "Derivative dsc8: trial netlist
+and floorplan"). Its top module is also ``dsc``, with the same ports, clocks,
+modes, budgets, ring protocol and volume rules, so the sections above apply
+to it except where this section says otherwise. ``make LEVEL=dsc8 views``
+writes its views into ``build/dsc8/views``, and ``make LEVEL=dsc8
+views-commit`` copies them into ``views/dsc8/``. The figures below are from
+its first full build, run dsc8-1, at commit ab804a3.
+
+Outline and pins
+----------------
+
+The die is 212.058 x 151.470 um, with a core of 207.738 x 147.150 um, so
+``dsc8`` is 5.670 um wider and 4.050 um taller than ``dsc``. The bank band,
+the strips and the grid follow ``dsc``'s plan, with the wider channel and the
+weight table placed for the eight lanes (Sabzevar-DSC plan, section
+"Derivative dsc8").
+
+``flow/pins.tcl`` places the pins as for ``dsc``, in the same order and on
+the same layers. The groups that are centred on the die move with it, and
+the others keep ``dsc``'s offsets (``build/dsc8/views/dsc.pins``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 18 18 18
+
+   * - pins
+     - edge
+     - dsc8-1 offset (um)
+     - route-11 offset (um)
+     - change
+   * - ``ring_in_*``, ``ring_clk_in`` and their east twins
+     - west, east
+     - 12.012 to 17.168
+     - 12.012 to 17.168
+     - none
+   * - ``fill_in_*`` and their east twins
+     - west, east
+     - 31.980 to 118.928
+     - 29.916 to 116.880
+     - 2.048 to 2.064 um north
+   * - ``req_*``
+     - north
+     - 91.068 to 119.868
+     - 88.236 to 117.036
+     - 2.832 um east
+   * - ``clk``, ``rst_n``, ``ring_rst_n``
+     - south
+     - 2.988, 4.140, 5.292
+     - 2.988, 4.140, 5.292
+     - none
+   * - ``scan_*``
+     - south
+     - 7.980 to 29.868
+     - 7.980 to 29.868
+     - none
+   * - ``vox_*``
+     - south
+     - 68.028 to 142.908
+     - 65.196 to 140.076
+     - 2.832 um east
+
+The floorplan check of dsc8-1 matched all 162 west pins to their east twins
+in layer and offset, so four ``dsc8`` copies abut in a row exactly as four
+``dsc`` copies do. A row must not mix the two levels. The ring pins would
+meet, but every fill pin of ``dsc8`` sits about 2.05 um north of its place on
+``dsc``, and the two outlines differ in height.
+
+Both levels name the LEF macro and the Liberty cell ``dsc``, and their
+libraries ``dsc_ss``, ``dsc_tt`` and so on. An SoC that used both levels
+would have to rename one of them in every view.
+
+The M9 supply straps keep ``dsc``'s width and pitch, 19 a net, 1.6 um wide at
+10.8 um, but lie at other positions. Ground comes first at x = 5.329 um and
+power last at x = 205.129 um (``build/dsc8/views/dsc.lef``).
+
+Fill bus and clock
+------------------
+
+The pass-through is unchanged. The pass-through check of dsc8-1 traced all
+152 bits of the bus through exactly three flops each, so ``fill_out_*``
+follows ``fill_in_*`` by three cycles, as in ``dsc``, and a row of four
+delays a beat by 12 cycles. The fill port registers are clocked between
+267.6 and 273.7 ps at SS, a spread of 6.1 ps against 20 ps.
+
+The own clock check of dsc8-1, at SS without derates, reads an insertion of
+294.0 ps and a skew of 64.0 ps over every sink, with the SRAM clock pins at
+245.8 to 282.7 ps. The ring clock reaches its registers within 196.6 ps, with
+29.7 ps of skew. The clock tree path arcs of its models (rising edge, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20
+
+   * - pin
+     - corner
+     - earliest sink
+     - latest sink
+   * - ``clk``
+     - SS
+     - 205.4
+     - 279.1
+   * - ``clk``
+     - TT
+     - 164.2
+     - 225.7
+   * - ``clk``
+     - FF
+     - 143.0
+     - 198.7
+   * - ``ring_clk_in``
+     - SS
+     - 159.8
+     - 183.8
+   * - ``ring_clk_in``
+     - TT
+     - 126.5
+     - 148.8
+   * - ``ring_clk_in``
+     - FF
+     - 109.8
+     - 132.0
+
+The latest ``clk`` sink is 5.6 ps later than on ``dsc`` at SS, so an SoC
+that balances its spine taps against the models must use ``dsc8``'s. In the
+SS model the forwarded ring clock takes 127.8 ps at 1.44 fF and 132.0 ps at
+2.88 fF on its rising edge, and a neighbour's ``ring_clk_in`` pin is 2.03 to
+2.60 fF.
+
+The two-instance comparison of dsc8-1 agrees within 0.58 ps on every
+boundary path at SS, TT and FF, and the fill bus within 0.44 ps.
+
+Scan
+----
+
+``dsc8`` has 13,320 scan flops, 436 more than ``dsc``, in the same nine chains
+on the same pins. Chains 0 to 7 hold 1,603 ``clk`` flops each, so every one
+returns its input inverted. Chain 8 holds 496 ring flops, as on ``dsc``, and
+returns its input true (``scan_chains.txt`` of dsc8-1). Test patterns for
+``dsc`` therefore do not serve ``dsc8``.

@@ -825,6 +825,11 @@ Static IR drop must stay within 2% of the supply on each rail, which is
 12.6 mV at 0.63 V. The analysis takes 4 mW for each bank and 2 mW for the
 weight table, 34 mW of macro power in all.
 
+Note that signoff's drop analysis runs at its power corner, with a 0.70 V
+supply, and gives its percentage of 0.70 V. Route-11's 11.9 mV on VDD is
+1.70% there and 1.89% of the 0.63 V supply at SS, so it also stays within
+12.6 mV.
+
 
 Clock structure
 ===============
