@@ -375,3 +375,23 @@ the table above.
      -
      - 10,562
      - "Derivative dsc8: trial netlist and floorplan"
+   * - dsc8-1
+     - ab804a3
+     - global route
+     - -0.7
+     - -1.1
+     - -6.3
+     - 0
+     -
+     -
+     - "Derivative dsc8: first full build dsc8-1"
+   * - dsc8-1
+     - ab804a3
+     - ECO stage in one round, hold swap, GDS, whole signoff run (fails only record)
+     - +11.9 (func), passes (shift)
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 11,008
+     - "Derivative dsc8: first full build dsc8-1"
