@@ -6,12 +6,14 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-9): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
+![Routed dsc (run route-11): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
 
-`make -k signoff` from an empty build folder, through GDS, ended `SIGNOFF PASS` for the full-size
-design (run route-9, run record "Clean build route-9"), and every own check passes: clock tree, scan flush, reset,
-Vt mix, pass-through, floorplan and the two-instance comparison. The RTL was frozen at commit 4374e7f (run record
-"RTL freeze"); one change followed, to the tag store clock gate enables (row R18 of the design review).
+Release 1.1 is signed off: `make -k signoff` from an empty build folder ended `SIGNOFF PASS` for the full-size `dsc`,
+every own check passes (clock tree, scan flush, reset, Vt mix, pass-through, floorplan and the two-instance
+comparison), and `signoff run --release` ended `SIGNOFF PASS` (run records "Clean build route-10" and "Clean build
+route-11"). The derivative `dsc8`, at eight range lanes, passes every check of its first full build but the record
+of its figures (run record "Derivative dsc8: first full build dsc8-1"). The RTL was frozen at commit 4374e7f (run
+record "RTL freeze"); one change followed, to the tag store clock gate enables (row R18 of the design review).
 
 ## Targets
 
@@ -43,24 +45,42 @@ route-10's.
 
 ### dsc8
 
-Its first full build, run dsc8-1, is in progress; its figures follow when its sign-off run ends.
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| core clock at SS | 1.0 GHz | +11.9 ps worst setup slack; mode shift passes | dsc8-1, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.5 ps at FF) | dsc8-1, signoff |
+| cells | at most 114,000 | 69,545 after synthesis | dsc8-1, signoff size |
+| range lanes N | 8 | 8 (`bench_range_lanes`) | dsc8-1, signoff bench |
+| resident rate | at most 8 cycles a voxel (125 Mvoxel/s) | 8 cycles a voxel | dsc8-1, signoff bench |
+| outline | 1.4:1 at 54% starting utilization of its own netlist | 212.058 x 151.470 um, 54.1% at the floorplan | dsc8-1 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | dsc8-1, signoff drc |
+| SLVT share | at most 28% of cells | 1.75% (1,258 of 71,758 cells) | dsc8-1, own Vt check |
+| clock slew at TT | at most 60 ps | 42.96 ps at worst | dsc8-1, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 294.0 ps and 64.0 ps over every sink (register skew 64.0 ps, SRAM clock pins 245.8 to 282.7 ps) | dsc8-1, own clock check |
+| port register latency, west and east | within 20 ps | 6.1 ps | dsc8-1, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.64%, VSS 1.41% (estimates, as for dsc) | dsc8-1, signoff ir |
+| power | | 90.7 mW on the resident workload (estimate) | dsc8-1, signoff power |
+| Liberty models | SS, TT and FF | the two-instance comparison agrees within 0.58 ps on every boundary path at each corner | dsc8-1 |
+
+Run dsc8-1 was built from commit ab804a3. Its sign-off run fails only `record`, because it was not a recorded run.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
 | rtl/ | SystemVerilog, one module a file; `dsc` is the top |
+| designs/ | the design description of `dsc8`, which sets the lane count to 8 |
 | model/ | bit-exact Python reference model and the generator of the bench vectors |
 | tb/ | self-checking testbench and the simulation models of the two SRAM macros |
 | tests/cases/ | generated bench vectors, and the bad inputs that the flow checks must reject |
 | formal/ | Murphi models of the fill messages and of the lookup pipeline |
 | constraints/ | SDC for the modes `func` and `shift` |
-| flow/ | OpenROAD-flow-scripts settings and the floorplan, pin, power grid, scan and placement hooks |
+| flow/ | OpenROAD-flow-scripts settings and the floorplan, pin, power grid, scan and placement hooks; flow/dsc8/ holds what `dsc8` sets otherwise |
 | scripts/ | the project's own flow checks and helpers |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records, the layout pictures and signoff.csv, the figures of the last whole sign-off run as `signoff run --record` writes them |
-| views/ | the hand-off views of the released layout, as `make views` builds them, and the manifest of those kept out of git |
+| views/ | the hand-off views of the released `dsc` layout, as `make views` builds them, and the manifest of those kept out of git; views/dsc8/ holds `dsc8`'s |
 
 ## Test
 
@@ -69,15 +89,16 @@ make test
 ```
 
 This runs the model's self-check and the vector check, `signoff run signoff/dsc.toml --only lock,design,bench,mutants,coverage`,
-synthesis, floorplan and placement of the full design, the placement checks (unconstrained endpoints, constraints that
+`signoff run signoff/dsc8.toml --only lock,design,bench` (the bench at eight lanes), synthesis, floorplan and placement of the full design, the placement checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, and `signoff run --early` on
 the placed database. The function run goes beside the flow at low priority, and the three checks of the placed
-database start together, so `make test` runs up to five jobs. CI runs the same command through `.ci/run`, with
+database start together, so `make test` runs up to six jobs. The flow in `make test` is `dsc`'s. CI runs the same command through `.ci/run`, with
 `SKIP_REPORT_METRICS=1` so that ORFS writes no stage reports, and builds the same databases as `make signoff`. The CI
 service passed it in 15 minutes at commit 3fdfbbc; on a shared machine it took 30 to 32 minutes, down from 42 (run
 record "CI time").
 
-Other targets:
+Other targets, each for `dsc` unless `LEVEL=dsc8` is given (which builds into build/dsc8/ and uses
+signoff/dsc8.toml):
 
 | target | what it does |
 | --- | --- |
@@ -89,7 +110,8 @@ Other targets:
 | `make scan-flush` | shift simulation through the nine scan chains of a database |
 | `make reset-check` | four-state Icarus run of the RTL: no control output unknown after reset |
 | `make views`, `make two-instance` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, SDC) and the two-copy model comparison |
-| `make views-commit` | copies the views of the final database into views/, for a release |
+| `make views-commit` | copies the views of the final database into views/ (views/dsc8/ for `dsc8`), for a release |
+| `make bench-dsc8` | `dsc8`'s lock, design and bench checks |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make unit-cells` | cell counts by unit at N = 4, 8 and 16 |
 | `make check-flow-cases`, `make own-checks-cases`, `make scan-flush-cases`, `make reset-check-cases`, `make two-instance-case` | feed each own check its bad inputs from tests/cases/, and fail unless each is caught |
@@ -142,37 +164,32 @@ Closed:
 - Specification, interface, integration notes and review table (doc/), with the cases of both reviews and the
   change after the RTL freeze.
 - Reference model and vectors; protocol models of the fill messages and the lookup pipeline.
-- Full RTL at N = 4. The ten bench runs pass, coverage is 99.6% of lines and 99.3% of branches, and mutants pass
-  their bars; the bench passes on the synthesized and the final netlists. Three mutants survive (a reset term of
-  a filter clock gate enable, and two extra waits in the prefetcher). Over the bench runs, a cycle-by-cycle
-  comparison of the ports finds none of them changing a port value that the interface defines (run record
-  "Mutant survivors"), and the specification gives the reason for each.
+- Full RTL at N = 4 and N = 8. The ten bench runs pass at both, coverage is 99.6% of lines and 99.3% of branches,
+  and mutants pass their bars; the bench passes on the synthesized and the final netlists. Three mutants survive
+  (a reset term of a filter clock gate enable, and two extra waits in the prefetcher). Over the bench runs, a
+  cycle-by-cycle comparison of the ports finds none of them changing a port value that the interface defines (run
+  record "Mutant survivors"), and the specification gives the reason for each.
 - Constraints for both modes, floorplan, pins, power grid, scan swap and stitch, placement, a clock tree with our
   own trunk, leaf-level clock gates, SRAM taps and leaf balance, global and detailed routing with no violation,
   the ECO stage in up to three rounds on extracted parasitics, the hold swap stage, GDS.
-- `make -k signoff` from an empty build folder through GDS, the ECO stage, the hold swap stage, signoff, the own
-  checks, the views and the two-instance comparison (run route-9, run record "Clean build route-9").
-- On route-9, `signoff run` ends `SIGNOFF PASS`: setup +29.1 ps at SS, hold +5.3 ps at FF, no pin over the slew
-  limit, no clock pin over 60 ps at TT (50.21 ps at worst), and a static IR drop of 1.70% on VDD and 1.50% on VSS.
-- Own checks on route-9: clock tree (insertion 299.9 ps, register skew 55.8 ps, fill port spread 5.6 ps), scan
-  flush through the nine chains, four-state reset check, Vt mix, pass-through latency, floorplan and pin twins
-  pass. The two-instance comparison agrees within 0.85 ps on every boundary path at SS, TT and FF (limit 5).
-- CI time: the CI service passed `.ci/run` in 15 minutes at commit 3fdfbbc, within the aim of 20, while runs on
-  this shared machine take 30 to 32 minutes, of which global placement is 7 to 11 (run record "CI time").
+- Release 1.1 (`dsc`): route-10 and its rebuild route-11 end `SIGNOFF PASS` in a recorded whole run and in the
+  release run, every own check passes with skew judged over every sink, and the committed views equal the
+  rebuilt ones.
+- `dsc8`: synthesis at eight lanes (69,545 cells), its own outline and floorplan, and a first full build (dsc8-1)
+  in which every signoff check passes except `record`, which needs a recorded run, and every own check passes.
+- CI time: the CI service passed `.ci/run` in 534 s at the last landing, within the aim of 20 minutes.
 
 Open:
-- Route-10 (run record "Clean build route-10") ends `SIGNOFF PASS` with rebuilt 11 of 11, and every own check
-  passes with skew judged over every sink. Its `signoff run --release` ended `SIGNOFF PASS dsc: 30 passed; not
-  applicable: frozen, antenna, levels, faults`, so it is release 1.1. Other rows of the targets table still give
-  route-9's figures.
-- The drc check's draws reached 230 of the 315 windows over 39 seeds. Twenty seeds covering those ran and passed;
-  the 85 windows over the macros and at the corners are not checked.
-- Release: route-9 has not had its `signoff run --release`, which signoff allows only after the recorded run, so
-  release 1.0 (route-8) is still the last release.
-- Hold at FF passes by 5.3 ps. The ECO stage times hold on estimated wires, and its reroute gave back 4.7 ps of
-  the 10 ps margin on route-9.
-- signoff's drc runs its deck on a sample of 63 of the die's 315 windows. Its M6.W.3 markers on route-9's second
-  try came from that sample, so a rule broken only outside the drawn windows would not be seen.
+- Release 1.2 (`dsc8` beside `dsc`): the recorded run, the committed views with their rebuilt entries and the
+  release run of `dsc8` follow on a clean rebuild of it.
+- The drc check draws 63 of `dsc`'s 315 windows and 71 of `dsc8`'s 352 in each run. For `dsc`, twenty seeds
+  covered 230 windows and passed; the 85 windows over the macros and at the corners are not checked.
+- Hold at FF passes by 6.9 ps on `dsc` and 6.5 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
+  reroute gives back part of its 10 ps margin.
+- The plan's section "Bank band" says that each channel holds the range lanes of its two pairs. On `dsc` the
+  placer puts those of pairs 0 and 1 in channel B (run record "Derivative dsc8: trial netlist and floorplan").
+- `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
+  one (integration notes, section on `dsc8`).
 
 ## Release 1.1
 
