@@ -1153,6 +1153,14 @@ for ``dsc``, and the farthest register 169.9 um from that centre, against
 
 This leaves 11 ps of the 350 ps limit for the detailed routes.
 
+Measured on the routed ``dsc8`` (run dsc8-1), the own clock check gives an
+insertion of 294.0 ps without derates, against ``dsc``'s 288.4 ps on
+route-11, so the 6 ps that the budget adds for the larger die come out as
+5.6 ps. Skew over every sink is 64.0 ps (register skew 64.0 ps, SRAM clock
+pins 245.8 to 282.7 ps, SRAM lead -15.8 ps) and the fill port registers lie
+within 6.1 ps. The stages of the path were not measured one by one, and the
+launch path with the late derate, which the budget counts, was not timed.
+
 Protocol model checks
 =====================
 
