@@ -1,6 +1,3 @@
-# The derivative dsc8: the same RTL at eight range-tap lanes, chosen in its design description, on an outline
-# of its own. Its builds stand under build/dsc8/, in variant dsc8. Everything below the locked limits is dsc's,
-# since the ports, modes, scan, crossings and power workload are the same RTL's.
 include = "signoff/dsc8.limits.toml"
 design = "designs/dsc8.json"
 patience = 3
@@ -141,3 +138,50 @@ reason = "held by the ring from before the request until the acknowledge; the co
 workload = "test=workload"
 from_ns = "resident_start_ns"
 to_ns = "resident_end_ns"
+
+# HAND-OFF VIEWS
+# make LEVEL=dsc8 views writes them into build/dsc8/views before every whole run, and views-commit copies them
+# into views/dsc8/.
+[[rebuilt]]
+committed = "views/dsc8/dsc.lef"
+built = "build/dsc8/views/dsc.lef"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc.pins"
+built = "build/dsc8/views/dsc.pins"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_ss.lib"
+built = "build/dsc8/views/dsc_ss.lib"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_tt.lib"
+built = "build/dsc8/views/dsc_tt.lib"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_ff.lib"
+built = "build/dsc8/views/dsc_ff.lib"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_ss_early.lib"
+built = "build/dsc8/views/dsc_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_tt_early.lib"
+built = "build/dsc8/views/dsc_tt_early.lib"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_ff_early.lib"
+built = "build/dsc8/views/dsc_ff_early.lib"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_func.sdc"
+built = "build/dsc8/views/dsc_func.sdc"
+
+[[rebuilt]]
+committed = "views/dsc8/dsc_shift.sdc"
+built = "build/dsc8/views/dsc_shift.sdc"
+
+[[rebuilt]]
+committed = "views/dsc8/manifest.txt"
+built = "build/dsc8/views/manifest.txt"
