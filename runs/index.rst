@@ -303,6 +303,16 @@ its DRC column the detailed router's own count.
      - 0
      - 10,083
      - "Clean build route-10"
+   * - route-11
+     - 4068054
+     - rebuild of route-10 from an empty build folder, whole signoff run (SIGNOFF PASS), release run
+     - +9.5 (func), passes (shift)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10,083
+     - "Clean build route-11"
 The lane count was chosen before these runs, in run record "Lane count from the first synthesis". The
 two-instance comparison on the placed database is in run record "Two-instance model comparison on the placed database",
 and on the routed database in run record "Two-instance comparison on the routed database". The RTL freeze
@@ -327,13 +337,22 @@ is in run record "Clock tree in SLVT with a fill port tree", and the clean build
 stage in rounds and the hold swap stage, in run record "Clean build route-8". The clean build route-9, the
 first with that clock tree through routing, in three tries, is in run record
 "Clean build route-9". The clean build route-10, with the SRAM clock pins in the
-register window and the hand-off views committed, is in run record "Clean build route-10".
-runs/signoff.csv holds the figures of the last whole sign-off run, as
+register window and the hand-off views committed, is in run record "Clean build route-10", and its rebuild at the commit that adds ``dsc8``
+in run record "Clean build route-11". runs/signoff.csv holds the figures of the last whole sign-off run, as
 ``signoff run --record`` writes them.
 
 Release 1.0 is route-8's layout, built from commit 4be1902. ``signoff run
 signoff/dsc.toml --release`` on it ended ``SIGNOFF PASS dsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``. The own clock tree
 check misses on it, so the release is not signed off as a whole.
+
+Release 1.1 is route-10's layout, built from commit c6855d8, and rebuilt
+exactly as route-11 at 4068054. ``signoff run signoff/dsc.toml --release``
+ended ``SIGNOFF PASS dsc: 30 passed`` on both, and every own check passes,
+so it is signed off as a whole.
+
+Release 1.2 adds ``dsc8``, the layout of dsc8-1 (commit ab804a3), rebuilt
+exactly as dsc8-2 at d131fe4. Its release run ended ``SIGNOFF PASS dsc8: 30
+passed`` (run record "Release 1.2").
 
 Derivative dsc8
 ---------------
@@ -395,3 +414,14 @@ the table above.
      - 0
      - 11,008
      - "Derivative dsc8: first full build dsc8-1"
+   * - dsc8-2
+     - d131fe4
+     - clean checkout through GDS and views, equal to dsc8-1; recorded and release runs (SIGNOFF PASS)
+     - +11.9 (func), passes (shift)
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 11,008
+     - "Release 1.2"
+

@@ -11,8 +11,8 @@ at SS, and four copies abut in a row on a fill bus and a configuration ring that
 Release 1.1 is signed off: `make -k signoff` from an empty build folder ended `SIGNOFF PASS` for the full-size `dsc`,
 every own check passes (clock tree, scan flush, reset, Vt mix, pass-through, floorplan and the two-instance
 comparison), and `signoff run --release` ended `SIGNOFF PASS` (run records "Clean build route-10" and "Clean build
-route-11"). The derivative `dsc8`, at eight range lanes, passes every check of its first full build but the record
-of its figures (run record "Derivative dsc8: first full build dsc8-1"). The RTL was frozen at commit 4374e7f (run
+route-11"). Release 1.2 adds the derivative `dsc8`, at eight range lanes, which is signed off the same way (run
+record "Release 1.2"). The RTL was frozen at commit 4374e7f (run
 record "RTL freeze"); one change followed, to the tag store clock gate enables (row R18 of the design review).
 
 ## Targets
@@ -62,7 +62,8 @@ route-10's.
 | power | | 90.7 mW on the resident workload (estimate) | dsc8-1, signoff power |
 | Liberty models | SS, TT and FF | the two-instance comparison agrees within 0.58 ps on every boundary path at each corner | dsc8-1 |
 
-Run dsc8-1 was built from commit ab804a3. Its sign-off run fails only `record`, because it was not a recorded run.
+Run dsc8-1 was built from commit ab804a3 and rebuilt exactly by dsc8-2 from a clean checkout. Its recorded whole
+run ended `SIGNOFF PASS dsc8: 29 passed`.
 
 ## Layout of the repository
 
@@ -175,21 +176,36 @@ Closed:
 - Release 1.1 (`dsc`): route-10 and its rebuild route-11 end `SIGNOFF PASS` in a recorded whole run and in the
   release run, every own check passes with skew judged over every sink, and the committed views equal the
   rebuilt ones.
-- `dsc8`: synthesis at eight lanes (69,545 cells), its own outline and floorplan, and a first full build (dsc8-1)
-  in which every signoff check passes except `record`, which needs a recorded run, and every own check passes.
+- Release 1.2 (`dsc8` beside `dsc`): `dsc8` at eight lanes (69,545 cells) on its own outline and floorplan ends
+  `SIGNOFF PASS` in its recorded and release runs with every own check passing, and a clean rebuild reproduces
+  it; `dsc` reproduces release 1.1.
 - CI time: the CI service passed `.ci/run` in 534 s at the last landing, within the aim of 20 minutes.
 
 Open:
-- Release 1.2 (`dsc8` beside `dsc`): the recorded run, the committed views with their rebuilt entries and the
-  release run of `dsc8` follow on a clean rebuild of it.
 - The drc check draws 63 of `dsc`'s 315 windows and 71 of `dsc8`'s 352 in each run. For `dsc`, twenty seeds
-  covered 230 windows and passed; the 85 windows over the macros and at the corners are not checked.
+  covered 230 windows and passed, and 85 windows over the macros and at the corners are not checked. For `dsc8`,
+  nineteen seeds covered 282 windows and passed, and 70 are not checked (run record "Release 1.2").
 - Hold at FF passes by 6.9 ps on `dsc` and 6.5 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
   reroute gives back part of its 10 ps margin.
 - The plan's section "Bank band" says that each channel holds the range lanes of its two pairs. On `dsc` the
   placer puts those of pairs 0 and 1 in channel B (run record "Derivative dsc8: trial netlist and floorplan").
 - `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
   one (integration notes, section on `dsc8`).
+
+## Release 1.2
+
+Release 1.2 adds `dsc8` beside `dsc`, which stays as released in 1.1.
+
+- `dsc8`: the layout of run dsc8-1, built from commit ab804a3. A clean checkout with an empty build folder at commit
+  d131fe4 (run dsc8-2) rebuilt it exactly: its GDS, netlist, SPEF and every view equal dsc8-1's. Its views are in
+  views/dsc8/, committed at c6290ed. The recorded whole run ended `SIGNOFF PASS dsc8: 29 passed`, with rebuilt 11
+  of 11 and every own check passing, and `signoff run signoff/dsc8.toml --release` ended `SIGNOFF PASS dsc8: 30
+  passed; not applicable: frozen, antenna, levels, faults` (run record "Release 1.2").
+- `dsc`: route-11, `make -k signoff` from an empty build folder at commit 4068054, gave release 1.1's layout again
+  (same GDS and netlist) and every figure of release 1.1, and its `--release` run ended `SIGNOFF PASS dsc: 30
+  passed` (run record "Clean build route-11").
+- The drc check's seeds were run over `dsc8`'s die as for 1.1; the windows covered and those left are in run record
+  "Release 1.2".
 
 ## Release 1.1
 
