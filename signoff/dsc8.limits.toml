@@ -111,3 +111,11 @@ max = 8.0
 figure = "resident_lane_cycles_per_voxel"   # one voxel every 64/N cycles with blocks resident
 value = "bench_resident_cycles_per_voxel * bench_range_lanes"
 max = 64.0
+
+# OUTLINE
+# A rectangle of 1.4:1 at 54% starting utilization of dsc8's own synthesized netlist (69,554 cells):
+# 212.1 x 151.5 um (32,120 um2). The band is one point of utilization either side.
+[[goal]]
+figure = "die_area_um2"
+min = 31600.0
+max = 32700.0

@@ -3,14 +3,8 @@ design = "designs/dsc8.json"
 patience = 3
 
 # OUTLINE
-# The locked limits leave dsc8's die area to be set once its netlist is known. scripts/die_size.py on dsc8's
-# synthesized netlist (69,554 cells, 9,574 um2, and 971 um2 more when its 13,324 flops are swapped for scan
-# flops, with 5,979 um2 of macros) gives a 1.4:1 die of 212.058 x 151.470 um, 32,121 um2, at 54.1%. The band
-# is one point of utilization either side, 31,582 to 32,744 um2, rounded inwards as dsc's is.
-[[goal]]
-figure = "die_area_um2"
-min = 31600.0
-max = 32700.0
+# The die area goal of dsc8's outline (31,600 to 32,700 um2, a rectangle of 212.058 x 151.470 um at 54.1%
+# from scripts/die_size.py on dsc8's synthesized netlist) is stated once, in the limits.
 
 [vars]
 variant = "dsc8"
