@@ -52,7 +52,7 @@ test:
 # SIGN-OFF
 # Rebuilds the layout through GDS, runs the sign-off command on it and then every own check. Run with -k to
 # see every miss in one pass.
-signoff: signoff-run own-checks scan-flush reset-check views two-instance
+signoff: signoff-run own-checks scan-flush reset-check views two-instance drc-standin drc-standin-cases
 
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv. signoff refuses --release in the same run, since a release
 # compares its figures with that record, so the release is a later run of its own. The views are built
@@ -71,3 +71,4 @@ include flow/flow.mk
 include make/scan.mk
 include make/views.mk
 include make/checks.mk
+include make/drc.mk

@@ -1,34 +1,46 @@
 import re
-from collections import Counter
 import sys
 from pathlib import Path
 
 import klayout.db as db
-
-# Prints the die windows that signoff's drc cut for each run folder given, as seed, column and row, on
-# the grid of COLUMNS by ROWS windows that the check's note implies (21 x 15 for dsc, 22 x 16 for dsc8). A
-# window's GDS keeps whole every shape that touches it, and straps run across the die, so the window is the
-# grid square that holds the centres of most of its shapes. Run with $PYTHON_EXE, which has KLayout's module.
+import numpy as np
 
 BOUNDARY_LAYER = 235
+MARGIN_UM = 1.0  # at least the check's margin; a larger one only adds squares that touch every shape
+TAP_SHAPES = 40  # the tap cell has 34 shapes
 
 
-def window_of(path, width, height, columns, rows):
+def boxes_of(path):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    counts = Counter()
+    boxes = []
     for index in layout.layer_indexes():
         if layout.get_info(index).layer == BOUNDARY_LAYER:
             continue
-        for shape in top.shapes(index).each():
-            box = shape.bbox()
-            x = (box.left + box.right) / 2 * layout.dbu
-            y = (box.bottom + box.top) / 2 * layout.dbu
-            counts[(int(x // (width / columns)), int(y // (height / rows)))] += 1
-    if not counts:
-        sys.exit(f"drc_windows: no shapes to place {path}")
-    return counts.most_common(1)[0][0]
+        for found in top.begin_shapes_rec(index).each():
+            box = found.shape().bbox().transformed(found.trans())
+            boxes.append((box.left, box.bottom, box.right, box.top))
+    if not boxes:
+        sys.exit(f"drc_windows: no shapes in {path}")
+    return np.array(boxes, dtype=float) * layout.dbu
+
+
+# A window's GDS holds whole every shape that touches the window enlarged by the check's margin, and one
+# tap cell that may lie outside it. So the window is the one grid square whose enlarged box touches every
+# shape but the tap's; a file with no such square, or several, is an error.
+def window_of(path, width, height, columns, rows):
+    boxes = boxes_of(path)
+    xs, ys = np.linspace(0, width, columns + 1), np.linspace(0, height, rows + 1)
+    touched = np.zeros((columns, rows), dtype=int)
+    for i in range(columns):
+        near_x = (boxes[:, 2] >= xs[i] - MARGIN_UM) & (boxes[:, 0] <= xs[i + 1] + MARGIN_UM)
+        for j in range(rows):
+            touched[i, j] = np.count_nonzero(near_x & (boxes[:, 3] >= ys[j] - MARGIN_UM) & (boxes[:, 1] <= ys[j + 1] + MARGIN_UM))
+    full = np.argwhere(touched >= len(boxes) - TAP_SHAPES)
+    if len(full) != 1:
+        return None, f"{path}: {len(full)} squares touch all of its {len(boxes)} shapes but the tap's"
+    return tuple(int(v) for v in full[0]), None
 
 
 def main():
@@ -36,16 +48,27 @@ def main():
         sys.exit("usage: drc_windows.py WIDTH HEIGHT COLUMNS ROWS RUN_FOLDER...")
     width, height = float(sys.argv[1]), float(sys.argv[2])
     columns, rows = int(sys.argv[3]), int(sys.argv[4])
+    unknown = []
     print("seed,column,row")
     for folder in sys.argv[5:]:
         seed = re.findall(r"(\d+)$", folder.rstrip("/"))[0]
-        windows = sorted(window_of(path, width, height, columns, rows) for path in Path(folder, "drc").glob("window*.gds"))
-        if not windows:
+        paths = sorted(Path(folder, "drc").glob("window*.gds"))
+        if not paths:
             sys.exit(f"drc_windows: {folder} holds no window")
+        windows = []
+        for path in paths:
+            window, why = window_of(path, width, height, columns, rows)
+            if window is None:
+                unknown.append(why)
+            else:
+                windows.append(window)
         if len(set(windows)) != len(windows):
-            print(f"drc_windows: {folder} gives {len(set(windows))} distinct windows of {len(windows)}", file=sys.stderr)
-        for column, row in windows:
+            unknown.append(f"{folder}: {len(set(windows))} distinct windows of {len(windows)}")
+        for column, row in sorted(windows):
             print(f"{seed},{column},{row}")
+    if unknown:
+        print("\n".join(f"drc_windows: {line}" for line in unknown), file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":
