@@ -662,10 +662,52 @@ both sit on the row grid with their M4 pins on track. The band is therefore
 
 Columns 0 and 2 are mirrored (MY) and columns 1 and 3 are not (R0), so the
 pins of columns 0 and 1 face each other across channel A, and those of
-columns 2 and 3 across channel B. A channel holds the range lanes, the gather
-slice and the bank-side registers of its two pairs, so read data stays local
-to the pair. Line sums are reordered by the footprint's starting beam parity
-in the centre gap, before the azimuth stage.
+columns 2 and 3 across channel B. The read data registers of each pair sit
+in the channel beside its banks, so read data is captured close to the macro
+pins. Line sums are reordered by the footprint's starting beam parity in the
+centre gap, before the azimuth stage.
+
+The gather slices and range lanes are not held to a channel. On route-11
+the placer puts the lanes of pairs 0 and 1 in the south of channel B and
+those of pair 3 in the east strip. The lanes sit between the 16-bit sample
+bus from the gather, the range weight registers beside the weight table and
+the azimuth stage in the south strip, and the narrow sample bus is the link
+that crosses the band. This costs wire but not timing, as measured on
+route-11's database at SS with its own parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - lanes in
+     - wire from capture to the lanes (mm)
+     - slack into the lanes from the line registers (ps)
+     - slack of the lane accumulators (ps)
+   * - 0
+     - channel B
+     - 10.0
+     - 487
+     - 106
+   * - 1
+     - channel B
+     - 11.4
+     - 547
+     - 110
+   * - 2
+     - channel B
+     - 5.8
+     - 614
+     - 102
+   * - 3
+     - east strip
+     - 8.4
+     - 571
+     - 110
+
+Against the mean of pairs 2 and 3, pairs 0 and 1 take about 7 mm more,
+1.7% of the design's 435 mm of signal wire.
+The lanes are limited by their accumulators, whose slack does not depend on
+where the lanes sit, so no region is set for them.
 
 The width across the band is budgeted as below, in um. The strips and the
 centre gap are fixed, and the two channels take what is left.
@@ -1489,3 +1531,62 @@ reorder one chain each in a copy of the database, and
 ``make scan-flush-cases`` fails unless the check catches each of them. The
 simulation has no delays, so shift timing is left to sign-off in mode
 ``shift``.
+
+DRC over the whole die
+----------------------
+
+The sign-off command's drc check runs the platform's ASAP7 KLayout deck on
+windows of the die of at most 10 um, 21 x 15 of them on ``dsc`` and 22 x 16
+on ``dsc8``. Each run draws a fifth of them, with a weight that favours
+windows holding more signal wires, so the windows over the bank macros and at
+the die corners are drawn seldom or never. We run the check with several
+seeds, and the DRC stand-in (``make drc-standin``) runs the same deck on
+every window that none of the passed seeds drew. The run record of each
+release lists the seeds and the windows of each.
+
+The stand-in cuts each of its windows out of the final GDS. A cut holds
+whole every shape that touches the window enlarged by 1 um, which is more
+than the reach of any rule but latch-up. It also holds every tap cell within
+30 um of that box, because the latch-up rule (ACTIVE.LUP.1) looks 30 um for
+a tap, and the LEF pins of the banks and the weight table, whose GDS cells
+are empty. The deck runs unchanged on each cut.
+
+A marker is judged in the window that it touches. A wire drawn as several
+shapes can lose its far pieces at the edge of the margin, so a marker that
+lies only in the margin is left to its own window. A marker inside a macro
+pin, on the pin's layer, belongs to the macro's abstract. Both kinds are
+listed but not judged.
+
+The stand-in fails on any judged marker of a rule outside the classes in the
+table below, which every stock ASAP7 block breaks and which the drc check
+counts as stock markers too. It also fails when the deck does not run to its
+end on a window, when a report can't be read, and when the deck runs no rule
+of one of these classes. Markers of these classes are counted and set beside
+the drc check's count of stock markers over its own windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - class
+     - rules
+     - why stock blocks break them
+   * - kit cells
+     - GATE.ACTIVE.S.4, GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, LIG.SDT.S.8,
+       NSELECT.W.1, PSELECT.W.1, V0.S.1, V1.S.4, M1.S.2, M1.S.4-5, M1.S.6
+     - the kit's own cell layouts, their abutment in a row and the vias onto
+       their pins
+   * - wire rules that the router is not given
+     - M4 to M7 S.3, S.4 and S.5; M8 and M9 S.3, S.6, S.7, S.8, W.2, W.3 and
+       W.4; V8.M8.EN.1, V8.M9.EN.2
+     - the technology LEF has no tip-to-tip, parallel run or wide metal
+       rules for these layers
+   * - supply grid
+     - V1.M2.AUX.2 to V7.M8.AUX.2, M5.W.2
+     - the platform's via arrays under wide straps, and its ring
+
+``make drc-standin-cases`` draws two M5 wires 10 nm apart over bank 1
+(M5.S.1 asks for 24 nm) into a copy of the final GDS, in a window that the
+stand-in checks. The stand-in must fail on that window and name M5.S.1, and
+pass on the same window of the real GDS. Both targets are part of
+``make signoff``.
