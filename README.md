@@ -12,7 +12,8 @@ Release 1.1 is signed off: `make -k signoff` from an empty build folder ended `S
 every own check passes (clock tree, scan flush, reset, Vt mix, pass-through, floorplan and the two-instance
 comparison), and `signoff run --release` ended `SIGNOFF PASS` (run records "Clean build route-10" and "Clean build
 route-11"). Release 1.2 adds the derivative `dsc8`, at eight range lanes, which is signed off the same way (run
-record "Release 1.2"). The RTL was frozen at commit 4374e7f (run
+record "Release 1.2"). Release 1.2.1 keeps both layouts and completes their DRC over the whole die (run record
+"Release 1.2.1"). The RTL was frozen at commit 4374e7f (run
 record "RTL freeze"); one change followed, to the tag store clock gate enables (row R18 of the design review).
 
 ## Targets
@@ -157,6 +158,11 @@ headers of the LEF, the pin order, the SDC and the manifest name the same commit
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` from a whole run is
 signed off. It also needs OpenROAD-flow-scripts in `$FLOW_HOME` with the asap7 platform, Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with KLayout's module (`$PYTHON_EXE`), Tcl and GNU make.
+
+signoff's drc check cannot serve the whole die: its draw of windows never reaches some of them (the `tool:` row
+`drc_windows` in signoff/pending). For those windows the DRC stand-in, `make drc-standin`, runs the same deck (the
+platform's asap7 KLayout deck in `$FLOW_HOME`) and judges it by the rule of the specification, section "DRC over
+the whole die".
 `make model` needs `rumur` and a C compiler.
 
 ## Status
@@ -179,16 +185,18 @@ Closed:
 - Release 1.2 (`dsc8` beside `dsc`): `dsc8` at eight lanes (69,545 cells) on its own outline and floorplan ends
   `SIGNOFF PASS` in its recorded and release runs with every own check passing, and a clean rebuild reproduces
   it; `dsc` reproduces release 1.1.
+- Release 1.2.1: every window of both dies has been through the platform's DRC deck, by signoff's drc check or by
+  the DRC stand-in, with no marker outside the stock classes; the plan states where the range lanes are placed
+  and what that costs.
 - CI time: the CI service passed `.ci/run` in 534 s at the last landing, within the aim of 20 minutes.
 
 Open:
-- The drc check draws 63 of `dsc`'s 315 windows and 71 of `dsc8`'s 352 in each run. For `dsc`, twenty seeds
-  covered 230 windows and passed, and 85 windows over the macros and at the corners are not checked. For `dsc8`,
-  nineteen seeds covered 282 windows and passed, and 70 are not checked (run record "Release 1.2").
+- signoff's drc check never draws some windows over the bank macros and at the die corners: 60 of `dsc`'s 315
+  over seeds 1 to 39, and 53 of `dsc8`'s 352 over seeds 1 to 40. This is the `tool:` row `drc_windows` in
+  signoff/pending. The DRC stand-in (`make drc-standin`, part of `make signoff`) runs the platform's deck on every
+  window that no passed seed drew, and it passes on both levels (run record "Release 1.2.1").
 - Hold at FF passes by 6.9 ps on `dsc` and 6.5 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
   reroute gives back part of its 10 ps margin.
-- The plan's section "Bank band" says that each channel holds the range lanes of its two pairs. On `dsc` the
-  placer puts those of pairs 0 and 1 in channel B (run record "Derivative dsc8: trial netlist and floorplan").
 - `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
   one (integration notes, section on `dsc8`).
 
