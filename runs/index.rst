@@ -354,6 +354,13 @@ Release 1.2 adds ``dsc8``, the layout of dsc8-1 (commit ab804a3), rebuilt
 exactly as dsc8-2 at d131fe4. Its release run ended ``SIGNOFF PASS dsc8: 30
 passed`` (run record "Release 1.2").
 
+Release 1.2.1 keeps both layouts and adds the DRC stand-in on the windows
+that the drc check's passed seeds never drew, 72 of ``dsc``'s and 55 of
+``dsc8``'s. Its figures come from commit eedae32 (``dsc``'s recorded run
+at 48e8459, which differs in documents only). Both levels ended
+``SIGNOFF PASS`` in their recorded and release runs (run record
+"Release 1.2.1").
+
 Derivative dsc8
 ---------------
 

@@ -200,6 +200,24 @@ Open:
 - `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
   one (integration notes, section on `dsc8`).
 
+## Release 1.2.1
+
+Release 1.2.1 keeps the layouts of releases 1.1 (`dsc`, route-11) and 1.2 (`dsc8`, dsc8-1) and completes their DRC
+over the whole die. Its figures come from commit eedae32 (`dsc`'s recorded run ran at 48e8459, which differs in documents only), with
+the flow and the DRC stand-in at f0d835c and the views stamped for that commit.
+
+| level | windows | checked by signoff's drc (seeds run) | checked by the DRC stand-in | markers outside the stock classes |
+| --- | --- | --- | --- | --- |
+| `dsc` | 315 | 243 (20 seeds) | 72 | 0 |
+| `dsc8` | 352 | 297 (27 seeds) | 55 | 0 |
+
+- The recorded whole runs ended `SIGNOFF PASS dsc: 29 passed` and `SIGNOFF PASS dsc8: 29 passed`, with every own
+  check passing, the stand-in and its cases among them. The release runs ended `SIGNOFF PASS dsc: 30 passed` and
+  `SIGNOFF PASS dsc8: 30 passed; not applicable: frozen, antenna, levels, faults`.
+- The windows that signoff's drc check never draws stay listed as the `tool:` row `drc_windows` in signoff/pending.
+- The window lists of each level and the stand-in's markers by rule are in run record "Release 1.2.1".
+- The plan's section "Bank band" now says where the range lanes are placed and what that costs.
+
 ## Release 1.2
 
 Release 1.2 adds `dsc8` beside `dsc`, which stays as released in 1.1.
