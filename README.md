@@ -203,8 +203,8 @@ Open:
 ## Release 1.2.1
 
 Release 1.2.1 keeps the layouts of releases 1.1 (`dsc`, route-11) and 1.2 (`dsc8`, dsc8-1) and completes their DRC
-over the whole die. Its figures come from commit eedae32 (`dsc`'s recorded run ran at 48e8459, which differs in documents only), with
-the flow and the DRC stand-in at f0d835c and the views stamped for that commit.
+over the whole die. Its figures come from commit eedae32 (`dsc`'s recorded run ran at 48e8459, which differs in
+documents only), with the flow and the DRC stand-in at f0d835c and the views stamped for that commit.
 
 | level | windows | checked by signoff's drc (seeds run) | checked by the DRC stand-in | markers outside the stock classes |
 | --- | --- | --- | --- | --- |
