@@ -1203,6 +1203,329 @@ pins 245.8 to 282.7 ps, SRAM lead -15.8 ps) and the fill port registers lie
 within 6.1 ps. The stages of the path were not measured one by one, and the
 launch path with the late derate, which the budget counts, was not timed.
 
+Power
+=====
+
+Signoff's power check evaluates the routed design with the TT libraries
+(0.7 V, 25 C), extracted parasitics and the activity of the resident
+workload. The activity is that of bench run ``test=workload`` over bricks 2
+to 22 of its second pass, in which every block is already cached. To the
+Liberty figures the check adds the fixed macro power of the specification's
+limits, 4 mW for each bank and 2 mW for the weight table, 34 mW in all. It
+reports 83.9 mW for ``dsc`` on route-11 and 90.7 mW for ``dsc8`` on dsc8-1.
+The window holds the same 1,344 voxels at both levels, in 21.5 us at 16
+cycles a voxel and in 10.75 us at 8, so a voxel takes 1.34 nJ on ``dsc`` and
+0.73 nJ on ``dsc8``.
+
+We split both figures with ``power/split.py``. It reads the check's own
+instance table and cell groups, together with what ``power/split.tcl`` finds
+in an OpenSTA session on the same final database, port loads and activity,
+and ``power/names.tcl`` in the databases of the earlier stages. The session
+reads the flow's final SPEF, which differs from the check's TT extraction
+only in its date line, and reproduces the check's figure of every cell
+exactly (64,408 cells on route-11 and 71,767 on dsc8-1). The output for both
+runs is kept in ``runs/power-split.txt``.
+
+.. list-table:: Power on the resident workload (mW)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - ``dsc``, route-11
+     - ``dsc8``, dsc8-1
+   * - clock tree buffers and inverters (586 and 576 cells)
+     - 4.74
+     - 4.64
+   * - clock wires
+     - 1.22
+     - 1.32
+   * - clock gates (723 and 719)
+     - 1.44
+     - 1.51
+   * - register clock pins (12,888 and 13,324 registers)
+     - 10.20
+     - 11.14
+   * - macro clock pins (8 banks and the weight table)
+     - 24.32
+     - 24.32
+   * - clock network
+     - 41.92
+     - 42.93
+   * - register data
+     - 1.29
+     - 2.42
+   * - logic, by unit below
+     - 5.21
+     - 9.70
+   * - hold buffers of the clock tree stage (2,686 and 3,287)
+     - 0.03
+     - 0.07
+   * - hold buffers of the ECO stage (406 and 312)
+     - 0.01
+     - 0.01
+   * - macros, Liberty power apart from the clock pins
+     - 0.14
+     - 0.28
+   * - macros, fixed allowance
+     - 34.00
+     - 34.00
+   * - leakage of the macros
+     - 1.16
+     - 1.16
+   * - leakage of the standard cells
+     - 0.14
+     - 0.15
+   * - sum
+     - 83.90
+     - 90.73
+   * - signoff ``power_mw``
+     - 83.90
+     - 90.73
+
+.. list-table:: Logic by unit (cells and mW)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - unit
+     - ``dsc`` cells
+     - ``dsc`` mW
+     - ``dsc8`` cells
+     - ``dsc8`` mW
+   * - u_range
+     - 9,882
+     - 3.29
+     - 14,940
+     - 6.37
+   * - u_azimuth
+     - 2,583
+     - 0.89
+     - 3,952
+     - 1.29
+   * - u_gather
+     - 3,511
+     - 0.29
+     - 3,507
+     - 0.57
+   * - u_banks
+     - 2,345
+     - 0.27
+     - 2,326
+     - 0.53
+   * - u_elevation
+     - 1,710
+     - 0.19
+     - 1,693
+     - 0.38
+   * - u_walker
+     - 8,960
+     - 0.13
+     - 8,805
+     - 0.25
+   * - u_mapper
+     - 2,759
+     - 0.07
+     - 2,681
+     - 0.14
+   * - u_weights
+     - 1,459
+     - 0.07
+     - 1,466
+     - 0.14
+   * - u_output
+     - 778
+     - 0.01
+     - 778
+     - 0.02
+   * - u_prefetch
+     - 8,220
+     - 0.01
+     - 8,340
+     - 0.02
+   * - u_fill
+     - 2,234
+     - 0.00
+     - 2,313
+     - 0.01
+   * - u_ring
+     - 2,640
+     - 0.00
+     - 2,713
+     - 0.00
+   * - reset synchronizers
+     - 5
+     - 0.00
+     - 5
+     - 0.00
+   * - unattributed
+     - 24
+     - 0.00
+     - 21
+     - 0.00
+
+Half of ``dsc``'s figure is clock network (50.0%, and 47.3% on ``dsc8``),
+and most of that is the macros' clock pins. The fixed allowance is another
+40.5% (37.5%). What the design itself does with its data, in register data
+and logic, is 6.5 mW on ``dsc`` and 12.1 mW on ``dsc8``. That part grows
+almost with the voxel rate, while the clock network and the macros hardly
+change, so ``dsc8`` needs 6.8 mW more for twice the rate. The range lanes
+are 63% of the logic on ``dsc`` and 66% on ``dsc8``.
+
+Method
+------
+
+- The clock tree and the clock gates are the cells whose output carries a
+  clock in mode ``func``, as the check groups them. Clock gates are the
+  ``ICGx*`` cells, and the tree is every other cell of that group. Each row
+  holds the internal power of its cells and the charge of their clock input
+  pins.
+- The timer charges the switching of a net to its driver. On a clock net we
+  share it between the wire and each load pin by capacitance, and the wire
+  share is the clock wires row. The check's clock group (9.28 mW and
+  9.51 mW) is therefore the tree, wire and gate rows, the charge of the
+  register and macro clock pins (1.71 and 0.11 mW on route-11) and the
+  leakage of the clock cells.
+- OpenSTA does not split a cell's internal power by pin. For the clock
+  pins we set every other pin of each register and macro still, keeping its
+  duty for the state conditions of the clock pin's tables, and take the
+  power that is left. On the registers whose other pins do not toggle in
+  the window, this equals the check's figure exactly (4,589 registers on
+  route-11 and 4,633 on dsc8-1). Register data is the rest of the
+  registers' internal power, with the switching of their outputs.
+- Both macro models charge 1.345 pJ on every edge of ``clk``, read or not,
+  which is 2.69 mW for each macro at 1 GHz.
+- A logic cell belongs to the unit whose registers, clock gates or macros
+  its output cone reaches, through other logic and hold buffers. Where that
+  cone reaches several units, the unit that also lies in its input cone
+  decides, and then the unit with the most of the nearest endpoints. A cell
+  that reaches only output ports goes by its input cone. On route-11 this
+  places 45,493 cells by the output cone, 784 by both cones, 283 by the
+  nearest endpoints and 526 by the input cone, and leaves 24 cells, with no
+  measurable power, unattributed (21 on dsc8-1).
+- Hold buffers are the ``hold*`` cells of the final database. Those already
+  in ``4_cts.odb`` come from the repair after the clock tree, and those that
+  first appear in ``5_4_eco.odb`` from the ECO stage. No other stage adds
+  any.
+- The fixed allowance is ``power_mw`` less the check's internal, switching
+  and leakage sums.
+
+For one level, with ``CHECK`` holding the check's ``power/``, ``activity/``
+and ``report.json``, ``RESULTS`` the level's results folder and ``WORK`` a
+folder of our own::
+
+    POWER_DIR=CHECK/power ACTIVITY=CHECK/activity/activity.tcl \
+      ODB=RESULTS/6_final.odb SPEF=RESULTS/6_final.spef OUT=WORK \
+      openroad -no_splash -exit power/split.tcl
+    DATABASES="4_cts=RESULTS/4_cts.odb 5_3_fillcell=RESULTS/5_3_fillcell.odb
+      5_4_eco=RESULTS/5_4_eco.odb 6_final=RESULTS/6_final.odb" OUT=WORK \
+      openroad -no_splash -exit power/names.tcl
+    python3 power/split.py dsc=route-11:CHECK:WORK
+
+The cones cross the unit boundaries of the RTL. On route-11, 3,135 cells
+(0.32 mW) that count for u_range are fed by u_gather's registers alone. They
+include the gather's line read multiplexer, which the RTL places in
+u_gather, so the u_range row can be up to 0.32 mW high and u_gather's as
+much low (0.69 mW on dsc8-1). Registers and clock gates are not in the
+logic rows, so the cell counts are lower than those of ``make unit-cells``.
+
+What the split leaves out
+-------------------------
+
+- Glitches, because the activity comes from a run without cell delays.
+- The SRAMs' own power. The macros are charged their Liberty clock energy,
+  0.013 pJ a toggle on their other inputs, 129 uW of leakage each, and the
+  fixed allowance. Nothing states whether the 4 mW and 2 mW of the limits
+  include the clock energy, so the 24.3 mW of macro clock pins may be
+  counted twice in part.
+- The nets that input ports drive, which have no driver cell. The ``clk``
+  net from the pin to the trunk buffer beside it would add 1.3 uW, and the
+  data inputs do not toggle in the window.
+- Tap, filler and decap cells, which have no Liberty power.
+- Operation outside the window: the first pass with its 640 fill beats and
+  80 requests, configuration over the ring, and shift mode. The fill and
+  prefetch logic is almost idle in the window (under 0.02 mW).
+- Other corners. Leakage is that of the TT libraries at 25 C.
+
+Recovery plan
+-------------
+
+Release 1.3 must take ``dsc`` to 71.3 mW and ``dsc8`` to 77.1 mW, 12.6 and
+13.6 mW less, at the same clock, outline and checks. The changes below
+follow from the split, in the order of what they save. The savings are
+estimates from the models and activity of route-11 and dsc8-1, and each
+change is judged at placement or clock tree with OpenROAD's power before
+routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - change
+     - ``dsc`` (mW)
+     - ``dsc8`` (mW)
+     - cost
+   * - a clock gate on each macro's clock, enabled by its ``ce_in``
+     - -19.2
+     - -14.1
+     - nine gates and their latency
+   * - leaf clock gates on the ungated registers that hold their value
+     - -2.5
+     - -2.5
+     - a gate for each group with one enable
+   * - total
+     - -21.7
+     - -16.6
+     -
+   * - expected figure
+     - 62.2
+     - 74.1
+     -
+
+Macro clocks
+~~~~~~~~~~~~
+
+Both macro models charge 1.345 pJ on each edge of ``clk``, so the nine macro
+clock pins take 24.3 mW whether or not they are accessed. A bank is read
+or written only in the cycles in which its pin register ``enable_q`` is high,
+21% of the cycles on route-11 and 42% on dsc8-1, and the weight table in
+18.8% and 37.5%. An integrated clock gate in front of each macro, whose
+enable is the registered ``ce_in`` itself, clocks the macro only in those
+cycles. The macro samples ``ce_in`` at the same edge that the gate lets
+through, so nothing changes at its pins. The simulation models drive
+``rd_out`` unknown after an edge without ``ce_in``, and the read capture
+samples it only in the cycle after a read, so a missing edge is never seen.
+The gate's enable comes from a register one cycle earlier and has most of a
+cycle of slack. The gate adds its own delay to each macro's
+clock. The clock tree must then start the SRAM taps earlier to keep the
+macro clock pins in the register window, and the banks' input hold loses
+that delay unless the taps absorb it. Read paths from the macros have over
+600 ps of slack. In shift mode the gates take ``scan_en`` as the leaf gates
+do.
+
+Idle registers
+~~~~~~~~~~~~~~
+
+6,422 registers hang directly from the tree and take 8.6 mW at their clock
+pins. 2,576 of them never change in the window (3.2 mW). Most belong to
+u_fill (720), u_ring's core-side copies (858), u_prefetch (376) and u_walker
+(354). Where such registers load under a common enable, one leaf gate on
+that enable removes their clock power, less the gate's own. Where they load
+every cycle, an enable must first be added in the RTL. Which case each group
+is has not been read yet. We expect 2.5 mW on both levels. Each gate moves the latency of its group,
+which the register skew over every sink counts, so the groups are chosen
+among registers whose paths have slack.
+
+Not worth a change
+~~~~~~~~~~~~~~~~~~
+
+- Hold buffers. The 3,092 of route-11 take 35 uW with their leakage and the
+  3,599 of dsc8-1 take 84 uW. Of these, 1,672 and 1,629 lie on paths that
+  end only at scan inputs.
+- The clock tree's cells and wires, 5.96 mW on ``dsc``. SLVT cells in the
+  tree leak more but switch the same charge, and a narrower clock net rule
+  would trade slew, which the clock checks hold at their limits.
+- The range lanes, 63% of the logic power on ``dsc`` and 66% on ``dsc8``.
+  They are busy in every cycle of the resident workload.
+
 Protocol model checks
 =====================
 

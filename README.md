@@ -79,6 +79,7 @@ run ended `SIGNOFF PASS dsc8: 29 passed`.
 | constraints/ | SDC for the modes `func` and `shift` |
 | flow/ | OpenROAD-flow-scripts settings and the floorplan, pin, power grid, scan and placement hooks; flow/dsc8/ holds what `dsc8` sets otherwise |
 | scripts/ | the project's own flow checks and helpers |
+| power/ | the split of a routed level's power by part, from the power check's files (plan, section "Power") |
 | signoff/ | sign-off configuration and the specification's limits |
 | doc/ | specification, interface, design review and integration notes |
 | runs/ | run table, run records, the layout pictures and signoff.csv, the figures of the last whole sign-off run as `signoff run --record` writes them |
@@ -195,6 +196,9 @@ Open:
   over seeds 1 to 39, and 53 of `dsc8`'s 352 over seeds 1 to 40. This is the `tool:` row `drc_windows` in
   signoff/pending. The DRC stand-in (`make drc-standin`, part of `make signoff`) runs the platform's deck on every
   window that no passed seed drew, and it passes on both levels (run record "Release 1.2.1").
+- Release 1.3 (power): 83.9 mW on `dsc` and 90.7 mW on `dsc8`, against bounds of 71.3 and 77.1 mW. The split of
+  both figures and the plan of the recovery are in the plan's section "Power" (runs/power-split.txt). Nothing
+  has been changed for it yet.
 - Hold at FF passes by 6.9 ps on `dsc` and 6.5 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
   reroute gives back part of its 10 ps margin.
 - `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
