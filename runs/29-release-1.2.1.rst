@@ -149,10 +149,12 @@ failed, on every window, because KLayout was given a relative path from
 another folder. That was fixed before the runs above.
 
 What the stand-in leaves out. The macros' obstructions are not drawn, only
-their pins, as in the drc check. The non-stock markers in the margins (M2.A.1,
-M3.A.1, M4.W.5 and GCUT.AUX.1, a few dozen in all) come from wires cut
-short at the margin's edge. Each lies in a window that the drc check or the
-stand-in judged whole, and passed.
+their pins, as in the drc check. The markers of rules outside the stock
+classes in the margins (M2.A.1, M3.A.1, M4.W.5 and GCUT.AUX.1, 38 on ``dsc``
+and 27 on ``dsc8``) all lie within 0.3 um of the cut's outer edge, where
+wires drawn as several shapes lose their far pieces. Each lies in a window
+that the drc check or the stand-in judged with its whole neighbourhood, and
+passed.
 
 Bank band
 ---------
