@@ -212,6 +212,7 @@ module dsc
   dsc_banks u_banks (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .fill_wr_valid(fill_wr_valid),
     .fill_wr_pair(fill_wr_pair),
     .fill_wr_addr(fill_wr_addr),
@@ -281,6 +282,7 @@ module dsc
   dsc_weights u_weights (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .table_wr_valid(table_wr_valid),
     .table_wr_addr(table_wr_addr),
     .table_wr_data(table_wr_data),

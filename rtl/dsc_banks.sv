@@ -2,6 +2,7 @@
 module dsc_banks (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic fill_wr_valid,
   input  logic [1:0] fill_wr_pair,
@@ -37,6 +38,7 @@ module dsc_banks (
     dsc_sram_bank u_sram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .enable(write_hit || read_accept),
       .write(write_hit),
       .addr(write_hit ? fill_wr_addr : gather_rd_addr[b]),

@@ -2,6 +2,7 @@
 module dsc_sram_bank (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic enable,
   input  logic write,
   input  logic [7:0] addr,
@@ -15,6 +16,7 @@ module dsc_sram_bank (
   logic [63:0] write_data_q;
   logic read_done_q;
   logic [63:0] macro_data;
+  logic macro_clock;
 
   // PIN REGISTERS
   always_ff @(posedge clk) begin
@@ -33,13 +35,22 @@ module dsc_sram_bank (
     write_data_q <= write_data;
   end
 
+  // MACRO CLOCK GATE
+  // The macro samples ce_in at the edge that the gate passes, so it sees exactly the edges of its accesses.
+  dsc_clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(enable_q),
+    .scan_en(scan_en),
+    .gclk(macro_clock)
+  );
+
   // MACRO
   fakeram_256x64 u_macro (
     .rd_out(macro_data),
     .addr_in(addr_q),
     .we_in(write_q),
     .wd_in(write_data_q),
-    .clk(clk),
+    .clk(macro_clock),
     .ce_in(enable_q)
   );
 

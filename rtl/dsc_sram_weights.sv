@@ -2,6 +2,7 @@
 module dsc_sram_weights (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic request_valid,
   input  logic request_write,
   input  logic [6:0] request_addr,
@@ -14,6 +15,7 @@ module dsc_sram_weights (
   logic write_q;
   logic [6:0] addr_q;
   logic [63:0] data_q;
+  logic macro_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -31,13 +33,21 @@ module dsc_sram_weights (
     end
   end
 
+  // MACRO CLOCK GATE
+  dsc_clock_gate u_macro_gate (
+    .clk(clk),
+    .enable(enable_q),
+    .scan_en(scan_en),
+    .gclk(macro_clock)
+  );
+
   // MACRO
   fakeram7_128x64 u_ram (
     .rd_out(read_data),
     .addr_in(addr_q),
     .we_in(write_q),
     .wd_in(data_q),
-    .clk(clk),
+    .clk(macro_clock),
     .ce_in(enable_q)
   );
 

@@ -4,6 +4,7 @@ module dsc_weights
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic table_wr_valid,
   input  logic [6:0] table_wr_addr,
@@ -94,6 +95,7 @@ module dsc_weights
   dsc_sram_weights u_table (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .request_valid(request_valid),
     .request_write(request_write),
     .request_addr(request_addr),
