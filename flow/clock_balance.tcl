@@ -230,7 +230,8 @@ puts [format "clock_balance.tcl: %d delay buffers at early leaves; register skew
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin is brought to the target that clock_tree_finish.tcl set for it, one delay buffer at a
-# time beside the pin.
+# time beside the pin. The buffers go behind the SRAM's clock gate, so that they switch only in the cycles
+# that reach the SRAM.
 set sram_cells {}
 foreach cell [get_cells *] {
     if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {

@@ -53,6 +53,7 @@ proc gate_master {fanout sizes} {
     return [[ord::get_db] findMaster [lindex $sizes end]]
 }
 
+# The SRAMs' gates were taken off the clock net by clock_tree_prepare.tcl and are neither split nor moved.
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $clock_net} {

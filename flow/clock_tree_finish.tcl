@@ -213,17 +213,18 @@ puts "clock_tree_finish.tcl: BUFx24 at ring_clk_in, $split_leaves leaf nets over
 estimate_parasitics -placement
 
 # SRAM CLOCK PINS
-# Each SRAM is clocked through three buffers fed from the first net, going up the tree from the registers
-# that drive its inputs, whose arrival lies the buffers' delay at the slow corner ahead of a target
-# DSC_SRAM_CLOCK_OFFSET ps before the latest register. clock_balance.tcl then brings each SRAM to that
-# target with delay buffers, and hold repair meets the banks' 50 ps input hold. On route-9 the SRAMs led
-# their input registers by 80 ps on purpose, so that the tree met that hold, and the skew over every sink
-# was 126.4 ps against the 80 ps limit. The buffers keep the 25 fF clock pins off the tree. They stay LVT,
-# since their 130 ps was measured so.
+# Each SRAM is clocked through two buffers and its own clock gate, fed from the first net, going up the tree
+# from the registers that drive its inputs, whose arrival lies the three stages' delay at the slow corner
+# ahead of a target DSC_SRAM_CLOCK_OFFSET ps before the latest register. clock_balance.tcl then brings each
+# SRAM to that target with delay buffers, and hold repair meets the banks' 50 ps input hold. On route-9 the
+# SRAMs led their input registers by 80 ps on purpose, so that the tree met that hold, and the skew over every
+# sink was 126.4 ps against the 80 ps limit. The gate beside the SRAM's clock pin keeps the 25 fF pin off the
+# tree and takes the place of the third buffer, whose input load it matches. The buffers stay LVT, since
+# their 130 ps was measured so. The gate is sized up from the RTL's ICGx1 to drive the pin.
 set buffer_delay 130
 set driver_cell BUFx24_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
-set pin_cell BUFx12f_ASAP7_75t_L
+set gate_cell ICGx5_ASAP7_75t_SL
 
 set latest_register 0.0
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -259,9 +260,11 @@ foreach cell $srams {
     set arrivals {}
     set leaf_count [dict create]
     foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
-        # Another SRAM, whose clock pin is off the tree for now, can also start a path here.
+        # Another SRAM, whose clock pin is off the tree for now, can also start a path here, and so can the
+        # SRAM's own gate, whose clock pin is not yet connected.
         set iterm [sta::sta_to_db_pin $pin]
-        if {![get_property $pin is_register_clock] || [[[$iterm getInst] getMaster] isBlock]} {
+        set master [[$iterm getInst] getMaster]
+        if {![get_property $pin is_register_clock] || [$master isBlock] || [string match ICG* [$master getName]]} {
             continue
         }
         lappend arrivals [get_property $pin arrival_max_rise]
@@ -306,13 +309,17 @@ foreach line $sram_report {
 
 # Timing stays valid only until the first edit, so the taps are all chosen before any is made. Each tap
 # net takes one driver buffer at the centre of its SRAMs' clock pins. Beside it, each SRAM has a branch
-# buffer of its own that drives one wire to a buffer beside the SRAM's clock pin. A single buffer for four
+# buffer of its own that drives one wire to the SRAM's gate beside its clock pin. A single buffer for four
 # banks drove 130 um of wire and 100 fF of pins, and clocked them 80 to 140 ps later than planned (run
 # route-4). One driver for the nine pin buffers drove a shared Steiner tree of 74 fF whose far ends saw
 # 437 ps of slew and 143 ps of wire delay at global route (variant grp).
 set driver_master [[ord::get_db] findMaster $driver_cell]
 set branch_master [[ord::get_db] findMaster $branch_cell]
-set pin_master [[ord::get_db] findMaster $pin_cell]
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set sram_gates [dict create]
+foreach entry $::sram_clock_pins {
+    dict set sram_gates {*}$entry
+}
 set tap_groups [dict create]
 foreach tap $taps {
     lassign $tap inst cell net
@@ -336,15 +343,12 @@ dict for {net_name insts} $tap_groups {
         [$branch findITerm A] connect $driven
         [$branch findITerm Y] connect $branched
         lappend branches $branch
-        set buffer [odb::dbInst_create $block $pin_master sram_clock_buffer_$pin_index]
-        set buffered [odb::dbNet_create $block sram_clock_$pin_index]
-        $buffered setSigType CLOCK
-        [$buffer findITerm A] connect $branched
-        [$buffer findITerm Y] connect $buffered
-        set clock_iterm [$inst findITerm clk]
-        $clock_iterm connect $buffered
-        lassign [$clock_iterm getAvgXY] found x y
-        place_off_macros $buffer $x $y
+        set gate [$block findInst [dict get $sram_gates [$inst getName]]]
+        $gate swapMaster $gate_master
+        [$gate findITerm CLK] connect $branched
+        [[$gate findITerm GCLK] getNet] setSigType CLOCK
+        lassign [[$inst findITerm clk] getAvgXY] found x y
+        place_off_macros $gate $x $y
         incr pin_index
         incr sum_x $x
         incr sum_y $y
