@@ -2,11 +2,13 @@
 # signoff's drc check runs the platform's ASAP7 KLayout deck on a draw of the die's windows that never
 # reaches some of them (over the bank macros and at the die corners). The stand-in runs the same deck on
 # each window that none of the level's passed seeds drew (specification, section "DRC over the whole die").
-# DRC_SEEDS_<level> are the seeds whose `signoff run --only drc --seed N` passed on the released layout, and
-# DRC_WINDOWS_<level> the windows that each seed draws, from scripts/drc_windows.py on their window files.
-DRC_SEEDS_dsc := 1 3 5 6 7 8 9 11 15 16 17 18 22 24 26 30 31 33 37 39
+# DRC_SEEDS_<level> are the seeds whose `signoff run --only drc --seed N` passed on the level's layout, listed in
+# runs/drc-seeds.txt, and DRC_WINDOWS_<level> the windows that each seed draws, from scripts/drc_windows.py on
+# their window files. Both follow the layout, so they stay out of the flow's inputs.
+DRC_SEEDS_FILE = runs/drc-seeds.txt
+DRC_SEEDS_dsc := $(shell sed -n 's/^dsc: *//p' $(DRC_SEEDS_FILE))
 DRC_WINDOWS_dsc := runs/drc-windows.csv
-DRC_SEEDS_dsc8 := 1 2 3 4 5 6 7 8 9 13 17 18 19 23 25 26 27 28 29 30 32 33 34 36 38 39 40
+DRC_SEEDS_dsc8 := $(shell sed -n 's/^dsc8: *//p' $(DRC_SEEDS_FILE))
 DRC_WINDOWS_dsc8 := runs/drc-windows-dsc8.csv
 # The bad input of the cases: two M5 wires 10 nm apart over bank 1, in a window that no seed draws.
 DRC_CASE_AT_dsc := 88.0 52.0

@@ -129,6 +129,12 @@ workload = "test=workload"
 from_ns = "resident_start_ns"
 to_ns = "resident_end_ns"
 
+# Release 1.3: at least 15% below release 1.2.1's 83.9 mW (route-11) on the same workload, window, mode, corner,
+# sources and volts (specification, section "Power").
+[[goal]]
+figure = "power_mw"
+max = 71.3
+
 # HAND-OFF VIEWS
 # make views writes them into build/views before every whole run, and views-commit copies them into views/.
 [[rebuilt]]

@@ -133,6 +133,12 @@ workload = "test=workload"
 from_ns = "resident_start_ns"
 to_ns = "resident_end_ns"
 
+# Release 1.3: at least 15% below release 1.2.1's 90.7 mW (dsc8-1) on the same workload, window, mode, corner,
+# sources and volts (specification, section "Power").
+[[goal]]
+figure = "power_mw"
+max = 77.1
+
 # HAND-OFF VIEWS
 # make LEVEL=dsc8 views writes them into build/dsc8/views before every whole run, and views-commit copies them
 # into views/dsc8/.
