@@ -917,14 +917,20 @@ up to 20 registers. The tree hangs from the root through a chain of delay
 buffers that brings the registers to the latest of the leaves that the tree
 builder gave them.
 
-Bank clock pins are taken off the tree before clock tree synthesis and hung
-from it afterwards. Each bank is fed through three buffers: one driver for all
-banks at the centre of their clock pins, a branch buffer of its own beside that
-driver, which drives a wire of its own to the bank, and a buffer beside the
-bank's clock pin. The driver hangs from the highest net on the way up from the
-bank's input registers that lies the three buffers' delay ahead of a target
-30 ps before the latest register, and delay buffers beside each clock pin then
-bring the bank to that target. The banks therefore arrive in the middle of the
+Each of the nine macros is clocked through a clock gate of its own
+(``u_macro_gate``, a ``dsc_clock_gate`` in ``dsc_sram_bank`` and
+``dsc_sram_weights``), whose enable is the macro's registered chip enable and
+whose test enable is ``scan_en`` (section "Power"). The gates' clock pins are
+taken off the tree before clock tree synthesis and hung from it afterwards.
+Each macro is fed through three stages: one driver for all macros at the
+centre of their clock pins, a branch buffer of its own beside that driver,
+which drives a wire of its own to the macro, and the macro's clock gate, an
+``ICGx5`` placed beside the macro's clock pin. The driver hangs from the
+highest net on the way up from the macro's input registers that lies the
+three stages' delay ahead of a target 30 ps before the latest register, and
+delay buffers between each gate and its clock pin then bring the macro to
+that target. Up to release 1.2.1 the third stage was a buffer, and the gate
+is about 12 ps slower; one delay buffer fewer makes up for it. The banks therefore arrive in the middle of the
 60 ps over which the registers are spread, and skew over every sink is that of
 the registers. The banks' 50 ps input hold is met by the hold buffers of the
 repair after the tree.
@@ -1030,7 +1036,8 @@ Vt use
 ======
 
 Synthesis maps to LVT alone, so flops are LVT. Clock buffers and clock gates
-are SLVT, while the SRAM clock buffers and the delay buffers are LVT. RVT and
+are SLVT, the macros' clock gates included, while the SRAM clock driver and
+branch buffers and the delay buffers are LVT. RVT and
 SLVT are otherwise left to timing repair, with SLVT at most 28% of the cells.
 The share is taken by count over every standard cell of the routed design,
 clock buffers, clock gates and tie cells included. Tap, fill and decap cells
@@ -1493,6 +1500,10 @@ cycles. The macro samples ``ce_in`` at the same edge that the gate lets
 through, so nothing changes at its pins. The simulation models drive
 ``rd_out`` unknown after an edge without ``ce_in``, and the read capture
 samples it only in the cycle after a read, so a missing edge is never seen.
+With the gate, a macro in mode func sees no edge without ``ce_in``: its
+``rd_out`` holds the last read word until its next access, which the read
+capture does not sample either. In mode shift the gate passes every edge,
+as the macro saw them before.
 The gate's enable comes from a register one cycle earlier and has most of a
 cycle of slack. The gate adds its own delay to each macro's
 clock. The clock tree must then start the SRAM taps earlier to keep the
