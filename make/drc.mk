@@ -10,9 +10,11 @@ DRC_SEEDS_dsc := $(shell sed -n 's/^dsc: *//p' $(DRC_SEEDS_FILE))
 DRC_WINDOWS_dsc := runs/drc-windows.csv
 DRC_SEEDS_dsc8 := $(shell sed -n 's/^dsc8: *//p' $(DRC_SEEDS_FILE))
 DRC_WINDOWS_dsc8 := runs/drc-windows-dsc8.csv
-# The bad input of the cases: two M5 wires 10 nm apart over bank 1, in a window that no seed draws.
-DRC_CASE_AT_dsc := 88.0 52.0
-DRC_CASE_AT_dsc8 := 88.0 52.0
+# The bad input of the cases: two M5 wires 10 nm apart over bank 1, in window 9,5 of both levels, which none of
+# seeds 1 to 40 draws on route-12 or dsc8-3 (runs/drc-windows.csv, runs/drc-windows-dsc8.csv). Route-11's spot,
+# 88.0 52.0, lies in dsc's window 8,5, which seed 27 draws on route-12.
+DRC_CASE_AT_dsc := 92.5 53.0
+DRC_CASE_AT_dsc8 := 92.5 53.0
 
 DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_GDS ?= $(FLOW_RESULTS)/6_final.gds
