@@ -1537,6 +1537,80 @@ Not worth a change
 - The range lanes, 63% of the logic power on ``dsc`` and 66% on ``dsc8``.
   They are busy in every cycle of the resident workload.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 makes the first change of the recovery plan, the clock gates on
+the macros' clocks (section "Clock structure"), and not the second. With the
+macro gates alone, the trial builds on both levels came under their bounds,
+and the clean builds route-12 (``dsc``) and dsc8-3 (``dsc8``) equal those
+trials stage by stage. The idle-register leaf gates were not read further
+and stay a candidate for a later release: on route-12, 2,600 registers
+without a clock gate never change in the window and take 3.22 mW at their
+clock pins (u_fill 750, u_ring 865, u_prefetch 368, u_walker 339).
+
+``power/split.py`` on route-12, with the power check of its recorded whole
+run (``dsc``):
+
+.. list-table:: Power on the resident workload (mW)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - route-11
+     - route-12
+   * - clock tree buffers and inverters (586 and 566 cells)
+     - 4.74
+     - 4.52
+   * - clock wires
+     - 1.22
+     - 1.20
+   * - clock gates (723 and 706, the nine macro gates included on route-12)
+     - 1.44
+     - 1.41
+   * - register clock pins (12,888 registers)
+     - 10.20
+     - 10.20
+   * - macro clock pins (8 banks and the weight table)
+     - 24.32
+     - 5.04
+   * - clock network
+     - 41.92
+     - 22.36
+   * - register data
+     - 1.29
+     - 1.29
+   * - logic
+     - 5.21
+     - 5.19
+   * - hold buffers (3,092 and 2,846)
+     - 0.04
+     - 0.03
+   * - macros, Liberty power apart from the clock pins
+     - 0.14
+     - 0.09
+   * - macros, fixed allowance
+     - 34.00
+     - 34.00
+   * - leakage
+     - 1.30
+     - 1.30
+   * - signoff ``power_mw``
+     - 83.90
+     - 64.25
+
+The saving on ``dsc``, 19.65 mW (23.4%), is the macro clock pins'
+19.28 mW, against the 19.2 mW that the plan expected, and 0.37 mW of tree,
+gates, hold buffers and macro outputs from the new tree and placement. The
+gated pins take 5.04 mW, 20.7% of their ungated figure, as the banks and
+the weight table are enabled in about a fifth of the cycles. ``dsc8`` went
+from 90.73 mW on dsc8-1 to 76.27 mW on dsc8-3 (14.46 mW, 15.9%), against
+the 14.1 mW expected. Its macros are enabled in twice as many cycles, so its
+gated clock pins take 10.09 mW and save 14.23 mW, and its bound of 77.1 mW
+is met by 0.8 mW. ``runs/power-split-1.3.txt`` holds the split of both
+layouts. Both figures are
+signoff's power check in the levels' recorded whole runs of release 1.3.
+
 Protocol model checks
 =====================
 

@@ -313,6 +313,16 @@ its DRC column the detailed router's own count.
      - 0
      - 10,083
      - "Clean build route-11"
+   * - route-12
+     - d3a6c93
+     - clean build from an empty build folder with the macros' clock gates, whole signoff run (SIGNOFF PASS), release run
+     - +13.4 (func), passes (shift)
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 10,049
+     - "Release 1.3"
 The lane count was chosen before these runs, in run record "Lane count from the first synthesis". The
 two-instance comparison on the placed database is in run record "Two-instance model comparison on the placed database",
 and on the routed database in run record "Two-instance comparison on the routed database". The RTL freeze
@@ -360,6 +370,11 @@ that the drc check's passed seeds never drew, 72 of ``dsc``'s and 55 of
 at 48e8459, which differs in documents only). Both levels ended
 ``SIGNOFF PASS`` in their recorded and release runs (run record
 "Release 1.2.1").
+
+Release 1.3 is route-12's layout for ``dsc`` and dsc8-3's for ``dsc8``,
+built from commit d3a6c93 with a clock gate in front of each SRAM macro.
+Power on the resident workload falls from 83.9 to 64.2 mW on ``dsc`` and
+from 90.7 to 76.3 mW on ``dsc8`` (run record "Release 1.3").
 
 Derivative dsc8
 ---------------
@@ -431,4 +446,14 @@ the table above.
      - 0
      - 11,008
      - "Release 1.2"
+   * - dsc8-3
+     - d3a6c93
+     - clean build from an empty build folder with the macros' clock gates, whole signoff run (SIGNOFF PASS), release run
+     - +16.3 (func), passes (shift)
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 10,983
+     - "Release 1.3"
 

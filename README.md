@@ -6,15 +6,18 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-11): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
+![Routed dsc (run route-12): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
 
 Release 1.1 is signed off: `make -k signoff` from an empty build folder ended `SIGNOFF PASS` for the full-size `dsc`,
 every own check passes (clock tree, scan flush, reset, Vt mix, pass-through, floorplan and the two-instance
 comparison), and `signoff run --release` ended `SIGNOFF PASS` (run records "Clean build route-10" and "Clean build
 route-11"). Release 1.2 adds the derivative `dsc8`, at eight range lanes, which is signed off the same way (run
 record "Release 1.2"). Release 1.2.1 keeps both layouts and completes their DRC over the whole die (run record
-"Release 1.2.1"). The RTL was frozen at commit 4374e7f (run
-record "RTL freeze"); one change followed, to the tag store clock gate enables (row R18 of the design review).
+"Release 1.2.1"). Release 1.3 clocks each SRAM macro only in its access cycles, which lowers the power of `dsc` from
+83.9 to 64.2 mW and of `dsc8` from 90.7 to 76.3 mW at the same clock, outline and checks (run record "Release
+1.3"). The RTL was frozen at commit 4374e7f (run
+record "RTL freeze"); two changes followed, to the tag store clock gate enables (row R18 of the design review) and,
+for release 1.3, a clock gate in front of each SRAM macro (plan, section "Power").
 
 ## Targets
 
@@ -25,46 +28,46 @@ on an outline of its own (plan, section "Derivative dsc8").
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +9.5 ps worst setup slack; mode shift passes | route-11, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.9 ps at FF) | route-11, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,591 after synthesis | route-11, signoff size |
+| core clock at SS | 1.0 GHz | +13.4 ps worst setup slack; mode shift passes | route-12, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+5.6 ps at FF) | route-12, signoff |
+| cells | about 50,000 (ceiling 100,000) | 62,464 after synthesis | route-12, signoff size |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-11 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-11, signoff drc |
-| SLVT share | at most 28% of cells | 1.94% (1,251 of 64,399 cells) | route-11, own Vt check |
-| clock slew at TT | at most 60 ps | 49.04 ps at worst | route-11, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 288.4 ps and 58.1 ps over every sink (register skew 58.1 ps, SRAM clock pins 243.3 to 263.2 ps) | route-11, own clock check |
-| port register latency, west and east | within 20 ps | 4.0 ps | route-11, own clock check |
-| static IR drop | at most 2% per rail | VDD 1.70%, VSS 1.51% (estimates: the SRAM power is taken from the specification) | route-11, signoff ir |
-| power | | 83.9 mW on the resident workload (estimate, typical-only SRAM models) | route-11, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 1.25 ps on every boundary path at each corner | route-11 |
+| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-12 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-12, signoff drc |
+| SLVT share | at most 28% of cells | 1.94% (1,245 of 64,099 cells) | route-12, own Vt check |
+| clock slew at TT | at most 60 ps | 51.88 ps at worst | route-12, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 279.4 ps and 48.1 ps over every sink (register skew 48.1 ps, SRAM clock pins 243.9 to 258.5 ps) | route-12, own clock check |
+| port register latency, west and east | within 20 ps | 3.7 ps | route-12, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.18%, VSS 1.12% (estimates: the SRAM power is taken from the specification) | route-12, signoff ir |
+| power | at most 71.3 mW (goal of release 1.3) | 64.2 mW on the resident workload (estimate, typical-only SRAM models); 83.9 mW on route-11 | route-12, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 0.80 ps on every boundary path at each corner | route-12 |
 
-Route-11 is `make -k signoff` from an empty build folder at commit 4068054 (run record "Clean build route-11"). It
-rebuilt release 1.1's layout exactly: its GDS and netlist have route-10's SHA-256, and every figure above equals
-route-10's.
+Route-12 was built from an empty build folder at commit d3a6c93, and its recorded `make -k signoff` found every stage
+current (run record "Release 1.3"). Release 1.1's layout, route-11, was built at commit 4068054 (run record "Clean
+build route-11").
 
 ### dsc8
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +11.9 ps worst setup slack; mode shift passes | dsc8-1, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.5 ps at FF) | dsc8-1, signoff |
-| cells | at most 114,000 | 69,545 after synthesis | dsc8-1, signoff size |
-| range lanes N | 8 | 8 (`bench_range_lanes`) | dsc8-1, signoff bench |
-| resident rate | at most 8 cycles a voxel (125 Mvoxel/s) | 8 cycles a voxel | dsc8-1, signoff bench |
-| outline | 1.4:1 at 54% starting utilization of its own netlist | 212.058 x 151.470 um, 54.1% at the floorplan | dsc8-1 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | dsc8-1, signoff drc |
-| SLVT share | at most 28% of cells | 1.75% (1,258 of 71,758 cells) | dsc8-1, own Vt check |
-| clock slew at TT | at most 60 ps | 42.96 ps at worst | dsc8-1, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 294.0 ps and 64.0 ps over every sink (register skew 64.0 ps, SRAM clock pins 245.8 to 282.7 ps) | dsc8-1, own clock check |
-| port register latency, west and east | within 20 ps | 6.1 ps | dsc8-1, own clock check |
-| static IR drop | at most 2% per rail | VDD 1.64%, VSS 1.41% (estimates, as for dsc) | dsc8-1, signoff ir |
-| power | | 90.7 mW on the resident workload (estimate) | dsc8-1, signoff power |
-| Liberty models | SS, TT and FF | the two-instance comparison agrees within 0.58 ps on every boundary path at each corner | dsc8-1 |
+| core clock at SS | 1.0 GHz | +16.3 ps worst setup slack; mode shift passes | dsc8-3, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+7.1 ps at FF) | dsc8-3, signoff |
+| cells | at most 114,000 | 69,186 after synthesis | dsc8-3, signoff size |
+| range lanes N | 8 | 8 (`bench_range_lanes`) | dsc8-3, signoff bench |
+| resident rate | at most 8 cycles a voxel (125 Mvoxel/s) | 8 cycles a voxel | dsc8-3, signoff bench |
+| outline | 1.4:1 at 54% starting utilization of its own netlist | 212.058 x 151.470 um, 54.1% at the floorplan | dsc8-3 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | dsc8-3, signoff drc |
+| SLVT share | at most 28% of cells | 1.89% (1,345 of 71,305 cells) | dsc8-3, own Vt check |
+| clock slew at TT | at most 60 ps | 51.15 ps at worst | dsc8-3, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 293.3 ps and 65.4 ps over every sink (register skew 65.4 ps, SRAM clock pins 243.8 to 256.7 ps) | dsc8-3, own clock check |
+| port register latency, west and east | within 20 ps | 6.4 ps | dsc8-3, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.10%, VSS 1.06% (estimates, as for dsc) | dsc8-3, signoff ir |
+| power | at most 77.1 mW (goal of release 1.3) | 76.3 mW on the resident workload (estimate); 90.7 mW on dsc8-1 | dsc8-3, signoff power |
+| Liberty models | SS, TT and FF | the two-instance comparison agrees within 1.21 ps on every boundary path at each corner | dsc8-3 |
 
-Run dsc8-1 was built from commit ab804a3 and rebuilt exactly by dsc8-2 from a clean checkout. Its recorded whole
-run ended `SIGNOFF PASS dsc8: 29 passed`.
+Run dsc8-3 was built from an empty build folder at commit d3a6c93 (run record "Release 1.3"); release 1.2's dsc8-1
+was built from commit ab804a3 and rebuilt exactly by dsc8-2 from a clean checkout.
 
 ## Layout of the repository
 
@@ -189,6 +192,8 @@ Closed:
 - Release 1.2.1: every window of both dies has been through the platform's DRC deck, by signoff's drc check or by
   the DRC stand-in, with no marker outside the stock classes; the plan states where the range lanes are placed
   and what that costs.
+- Release 1.3 (power): both levels end `SIGNOFF PASS` in their recorded and release runs with power at 64.2 mW on
+  `dsc` and 76.3 mW on `dsc8`, under the goals of 71.3 and 77.1 mW, and every own check passing.
 - CI time: the CI service passed `.ci/run` in 534 s at the last landing, within the aim of 20 minutes.
 
 Open:
@@ -196,13 +201,35 @@ Open:
   over seeds 1 to 39, and 53 of `dsc8`'s 352 over seeds 1 to 40. This is the `tool:` row `drc_windows` in
   signoff/pending. The DRC stand-in (`make drc-standin`, part of `make signoff`) runs the platform's deck on every
   window that no passed seed drew, and it passes on both levels (run record "Release 1.2.1").
-- Release 1.3 (power): 83.9 mW on `dsc` and 90.7 mW on `dsc8`, against bounds of 71.3 and 77.1 mW. The split of
-  both figures and the plan of the recovery are in the plan's section "Power" (runs/power-split.txt). Nothing
-  has been changed for it yet.
-- Hold at FF passes by 6.9 ps on `dsc` and 6.5 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
+- `dsc8` meets its power goal of 77.1 mW by only 0.8 mW. The leaf gates on idle registers of the plan's recovery
+  (3.2 mW of clock pin power on `dsc`) were not made.
+- Hold at FF passes by 5.6 ps on `dsc` and 7.1 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
   reroute gives back part of its 10 ps margin.
 - `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
   one (integration notes, section on `dsc8`).
+
+## Release 1.3
+
+Release 1.3 clocks each SRAM macro through a clock gate of its own, enabled by the register that drives its chip
+enable, so that the eight banks and the weight table are clocked only in their access cycles (plan, sections
+"Clock structure" and "Power"). Clock, outline, power settings and every other check stay as in release 1.2.1.
+
+| level | run | power before (release 1.2.1) | power after | goal | macro clock pins before and after |
+| --- | --- | --- | --- | --- | --- |
+| `dsc` | route-12 | 83.9 mW (route-11) | 64.2 mW | at most 71.3 mW | 24.32 and 5.04 mW |
+| `dsc8` | dsc8-3 | 90.7 mW (dsc8-1) | 76.3 mW | at most 77.1 mW | 24.32 and 10.09 mW |
+
+- The saving comes from the macros' clock pins, whose Liberty charges 1.345 pJ on every edge: gated, a bank or the
+  table is clocked in about a fifth of the cycles on `dsc` and two fifths on `dsc8`. Every other part moved by less
+  than 0.25 mW (plan, section "Power", subsection "Release 1.3"; runs/power-split-1.3.txt).
+- Both layouts were built from an empty build folder at commit d3a6c93; the recorded whole runs ended `SIGNOFF PASS dsc: 29 passed` and
+  `SIGNOFF PASS dsc8: 29 passed`, and the release runs `SIGNOFF PASS dsc: 30 passed` and `SIGNOFF PASS dsc8: 30 passed`.
+- DRC over the whole die as in release 1.2.1: ten passed seeds of signoff's drc on each level (229 of `dsc`'s 315
+  windows, 264 of `dsc8`'s 352) and the DRC stand-in on the other 86 and 88, with no marker outside the stock
+  classes.
+- The figures of this release come from the recorded runs at commits 943dad4 (`dsc`) and 9015bfa (`dsc8`), on the
+  layouts built at d3a6c93. The layouts of releases 1.1, 1.2 and 1.2.1 are built
+  from their own commits (4068054 and ab804a3).
 
 ## Release 1.2.1
 
