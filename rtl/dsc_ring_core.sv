@@ -28,8 +28,13 @@ module dsc_ring_core
     COMMAND_RELEASE
   } command_state_t;
 
+  // Cycles of clk after the core's reset in which the core takes no command: six ring clocks at the rated clocks
+  localparam int ARM_HOLD_CYCLES = 64;
+  localparam int ARM_HOLD_BITS = $clog2(ARM_HOLD_CYCLES);
+
   command_state_t command_state;
   logic armed;
+  logic [ARM_HOLD_BITS-1:0] arm_hold;
   logic busy_held;
   logic command_is_table;
   logic same_slot;
@@ -41,14 +46,20 @@ module dsc_ring_core
 
   // ARMING
   // The request synchronizer resets to "requested", and a request already present when the core leaves reset is
-  // ignored until the ring withdraws it, so a command is never executed twice.
+  // ignored until the ring withdraws it, so a command is never executed twice. The core stays unarmed for
+  // ARM_HOLD_CYCLES cycles after its reset, so that the ring samples STATUS bit 1 high at least five times even after
+  // the shortest legal reset: a handshake that the ring began on an older sample is then abandoned before the core
+  // arms, and its request is never taken as a new command.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
+      arm_hold <= ARM_HOLD_BITS'(ARM_HOLD_CYCLES - 1);
       busy_held <= 1'b0;
     end else begin
       busy_held <= core_busy;
-      if (request_n_sync) begin
+      if (arm_hold != '0) begin
+        arm_hold <= arm_hold - 1'b1;
+      end else if (request_n_sync) begin
         armed <= 1'b1;
       end
     end

@@ -1052,6 +1052,28 @@ module dsc_tb;
       fail($sformatf("STATUS reads %h after a core reset during a volume start", value));
     end
     clear_dropped();
+
+    // A pulse of the minimum width a few ns after a volume start's tenth byte. The ring must see the core in
+    // reset even though the pulse is shorter than a ring clock, so the start is dropped and never runs.
+    for (int offset = 0; offset < 7; offset++) begin
+      fork
+        ring.start(0, 0, 0, 1);
+        begin
+          repeat (10) @(posedge ring_clk iff ring_in_valid);
+          #(0.5 + 2.0 * offset);
+          rst_n = 1'b0;
+          #(clk_period * 3.0);
+          rst_n = 1'b1;
+        end
+      join
+      repeat (30) @(posedge ring_clk);
+      read_status(value);
+      if (!value[STATUS_DROPPED] || value[STATUS_BUSY] || value[STATUS_IN_FLIGHT]) begin
+        fail($sformatf("STATUS reads %h after a three-cycle core reset %0.1f ns after a volume start", value,
+                       0.5 + 2.0 * offset));
+      end
+      clear_dropped();
+    end
     memory.requests_allowed = 1;
 
     // Core resets at random points of a volume, at several phases of clk, the last just before a rising edge.
