@@ -44,7 +44,7 @@ unit-cells:
 # CI
 # The function runs and the flow share no files, so they run side by side. The placement check, the
 # floorplan check and the early run then start together on the placed database.
-TEST_GOALS := model-check function bench-dsc8 place check-floorplan early
+TEST_GOALS := model-check function bench-dsc8 reset-sweep reset-sweep-cases place check-floorplan early
 
 test:
 	$(MAKE) --no-print-directory -j $(words $(TEST_GOALS)) --output-sync=target $(TEST_GOALS)
@@ -72,3 +72,4 @@ include make/scan.mk
 include make/views.mk
 include make/checks.mk
 include make/drc.mk
+include make/reset_sweep.mk
