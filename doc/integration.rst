@@ -285,10 +285,9 @@ clears bit 2 by writing STATUS with bit 2 set.
 The weight table is loaded only while all four copies are idle (steps 1 and 2
 above), by 128 broadcast table write frames. A copy that is busy drops a
 table write whole and sets STATUS bit 2, so the table stays fixed for the
-whole of a volume. A table write holds the copy's command handshake for a few
-ring clocks, and a core command or register write that reaches the copy in
-that time is dropped too. The testbench leaves three idle ring cycles between
-table frames and finds none dropped. After a load, the SoC reads STATUS bit 2
+whole of a volume. A table write ends before the tenth byte of the next frame, as
+the interface document, section Core commands, bounds it, so no table frame
+is dropped because of the one before it. After a load, the SoC reads STATUS bit 2
 of every copy.
 
 

@@ -294,7 +294,9 @@ with ``req_addr = {slot[4:0], b[18:0]}``. The port follows valid/ready. A
 request is transferred in a cycle in which ``req_valid`` and ``req_ready`` are
 both high. Once raised, ``req_valid`` and ``req_addr`` hold until the transfer,
 except that ``rst_n`` drops ``req_valid`` (see Resets). Requests leave in the
-order of the misses. A copy has at most eight miss registers open and at most
+order of the misses. Blocks are looked up region by region, in the walk order
+of the bricks, sub-bricks and voxels whose regions they are, and the order of
+the blocks within one region is free. A copy has at most eight miss registers open and at most
 eight requests waiting to be sent, and a miss stalls the walk until there is
 room for both. A request is sent even when another copy's delivery has
 already completed its block, and the delivery that answers it is then ignored.
@@ -326,7 +328,8 @@ Output order is the walk order of the bricks and, within a brick, the voxel
 index ``v[5:0] = {k[1], j[1], i[1], k[0], j[0], i[0]}`` ascending, where
 ``(i, j, k)`` is the voxel's offset from 0 to 3 in x, y and z. The walk visits
 Morton codes ``brick_first`` to ``brick_last`` inclusive and skips bricks
-outside the grid. The Morton code ``m[17:0]`` of brick ``(bx, by, bz)`` has
+outside the grid. If ``brick_first`` is above ``brick_last``, the volume has
+no brick. The Morton code ``m[17:0]`` of brick ``(bx, by, bz)`` has
 ``m[3*n] = bx[n]``, ``m[3*n+1] = by[n]`` and ``m[3*n+2] = bz[n]``. A volume
 therefore sends 16 beats for each brick that lies inside the grid, and all
 beats are full. The order does not change when a brick is split into
@@ -397,7 +400,7 @@ Bytes after the tenth are forwarded and ignored.
    * - 3
      - volume start
      - a volume is started, with ``data[0]`` set when the same slot is
-       rendered again
+       rendered again; ``data[63:1]`` is ignored
 
 Hop count and broadcast
 -----------------------
@@ -425,7 +428,8 @@ Cut frames
 ----------
 
 A run of ``ring_in_valid`` shorter than ten bytes is forwarded but not
-executed by any copy. After ``ring_rst_n`` ends, a copy neither executes nor
+executed by any copy. A read cut before its tenth byte still has the data
+bytes that passed replaced. After ``ring_rst_n`` ends, a copy neither executes nor
 forwards anything until it has sampled ``ring_in_valid`` low. A copy cannot
 tell the tail of a cut frame from a new frame, so a frame whose first byte
 arrives in the first ring cycle after the reset ends is ignored as well.
@@ -567,10 +571,14 @@ a volume start is performed, and the volume runs on that copy.
 
 STATUS bits 0 and 1 are synchronized from the core, so they follow the core
 with a delay of two to three ring clocks. Bit 1 is high while the core is in
-reset and for a few cycles after, until the core can take a command. Bits 1
+reset and until the 66th rising edge of ``clk`` after ``rst_n`` rises (the
+67th when the pin edge is close to a clock edge), or later while a request
+from the ring is still up. That is over six ring clocks, so the ring sees
+bit 1 high after every legal ``rst_n`` pulse. Bits 1
 and 3 also read high for two ring clocks after ``ring_rst_n``. Bit 2 is set
 whenever a command is dropped as described under Conflicts and ordering. A
-read of STATUS returns the bits as they stand when byte 2 of the frame passes.
+read of STATUS returns the bits as they stand just after the rising edge of
+``ring_clk`` that captures byte 2.
 
 Bit 0 rises a few ring clocks after a volume start has been taken, and bit 3
 stays high until after it has risen, so a volume has finished when a read
@@ -585,7 +593,10 @@ Table writes and volume starts are performed in the core. The ring hands each
 one to the core by a four-phase request and acknowledge through two-flop
 synchronizers and holds the payload stable until the acknowledge. STATUS bit 3
 is high from the start of the handshake until it has returned to idle. Only
-one core command is in flight at a time.
+one core command is in flight at a time. At the rated clocks a core command is
+in flight for at most ten ring clocks after the edge that captures its tenth
+byte, so it has ended before the tenth byte of the next frame, and no frame is
+dropped because of it.
 
 A volume start invalidates the tag store unless ``data[0]`` is set, and the
 walk begins at ``brick_first``. A table write waits in the core until the
@@ -667,10 +678,12 @@ Conflicts and ordering
        of it and is ignored.
    * - ``rst_n`` during a core command handshake
      - The ring abandons the handshake and sets STATUS bit 2, even if the core
-       performed the command just before its reset. A table row written
-       before the reset stays written. After its reset the core accepts a
-       request only after it has seen the request low, so no command is
-       replayed.
+       performed the command just before its reset, unless the ring had
+       already seen the acknowledge. Such a handshake ends with bit 2 low, and
+       the reset ends a volume that it started. A table row written before
+       the reset stays written. After its reset the core takes no request
+       while STATUS bit 1 is high, and then only one raised after it has seen
+       none, so no command is replayed.
    * - ``ring_rst_n`` during a core command handshake
      - The handshake returns to idle. A command that the core has already
        taken is completed once, and one that it has not taken is discarded.
@@ -678,8 +691,9 @@ Conflicts and ordering
 
 A table write is taken only while the core is idle, as the ring sees it
 through STATUS bit 0, so the table is fixed for the whole of a volume. The
-core is busy from the volume start until its last voxel has left and no
-request of the volume is queued or waiting at ``req_valid``. Weight reads keep
+core is busy from the volume start until the walk has reached
+``brick_last``, its last voxel has left, and no request of the volume is
+queued or waiting at ``req_valid``. Weight reads keep
 priority over a table write inside the core, which matters only for the last
 reads of a volume.
 

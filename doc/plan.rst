@@ -26,7 +26,8 @@ A brick ``(bx, by, bz)`` has coordinates from 0 to 63 and Morton code
 ``m[17:0]``, with ``m[3*n] = bx[n]``, ``m[3*n+1] = by[n]`` and
 ``m[3*n+2] = bz[n]``. On a volume start the walker visits the codes
 ``brick_first`` to ``brick_last`` inclusive, at most one a cycle, and skips
-any brick with ``bx >= grid_x``, ``by >= grid_y`` or ``bz >= grid_z``.
+any brick with ``bx >= grid_x``, ``by >= grid_y`` or ``bz >= grid_z``. If
+``brick_first`` is above ``brick_last``, the volume has no brick.
 
 Within a brick, voxel ``(i, j, k)`` (offsets 0 to 3 in x, y and z) has index
 ``v[5:0] = {k[1], j[1], i[1], k[0], j[0], i[0]}``. Sub-brick ``s`` is
