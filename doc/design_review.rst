@@ -233,3 +233,17 @@ Changes after the RTL freeze
        the same value in every cycle as before. Covered by the ten bench
        runs, the lookup pipeline model, and sign-off slack on route-7, where no
        tag store gate enable misses setup.
+   * - R19
+     - A volume start met by a three-cycle ``rst_n`` a few ns after its tenth
+       byte ran after the reset, often with STATUS bit 2 low. The core armed
+       about three cycles after its reset, so STATUS bit 1 was high for less
+       than a ring clock; the ring had accepted the command on an older
+       sample, and the core took the request that followed as a new command.
+     - fixed
+     - The core takes no command until the 66th ``clk`` edge after ``rst_n``
+       rises, so the ring sees bit 1 high after every legal pulse and
+       abandons the handshake first. Covered by bench run ``core_reset``
+       (three-cycle pulses 0.5 to 12.5 ns after a volume start's tenth byte,
+       which fails on the ring core without the hold) and by
+       ``make reset-sweep`` (volume starts and table writes, pulses of 3 to
+       80 cycles at 157 positions up to 110 ns after the tenth byte).

@@ -509,7 +509,11 @@ as tag entries and stage valid bits is cleared as well.
   core took at its start. A frame cut by the reset is dropped, and after
   release the copy ignores the ring until ``ring_in_valid`` has been low.
 - Each handshake between the domains returns to idle when either side is
-  reset, and no command is replayed.
+  reset, and no command is replayed. After its reset the core takes no
+  command for 64 cycles of ``clk``, so that the ring, which samples the
+  core's ready bit once a ring clock through a synchronizer, sees even a
+  reset of the minimum width and abandons a handshake that it began before
+  it.
 
 The interface document gives the cycle-level rules of each reset at the
 ports.
@@ -1843,7 +1847,9 @@ listed below.
        rising edge, with a waiting request and voxel beat that must fall
        together, a pulse of the minimum width, during a command handshake
        and together with ``ring_rst_n``, each followed by an access in the
-       first cycle after release
+       first cycle after release, and pulses of the minimum width 0.5 to
+       12.5 ns after a volume start's tenth byte, which must leave the start
+       dropped
    * - ``ring_reset``
      - ``ring_rst_n`` of the minimum width in mid-frame at three phases of
        the ring clock and during a volume, with a frame in the first ring
