@@ -11,8 +11,8 @@ DRC_WINDOWS_dsc := runs/drc-windows.csv
 DRC_SEEDS_dsc8 := $(shell sed -n 's/^dsc8: *//p' $(DRC_SEEDS_FILE))
 DRC_WINDOWS_dsc8 := runs/drc-windows-dsc8.csv
 # The bad input of the cases: two M5 wires 10 nm apart over bank 1, in window 9,5 of both levels, which none of
-# seeds 1 to 40 draws on route-12 or dsc8-3 (runs/drc-windows.csv, runs/drc-windows-dsc8.csv). Route-11's spot,
-# 88.0 52.0, lies in dsc's window 8,5, which seed 27 draws on route-12.
+# seeds 1 to 40 draws on the current layouts (runs/drc-windows.csv, runs/drc-windows-dsc8.csv). A spot in a window
+# that a listed seed draws is refused by the stand-in, which checks only the windows that no listed seed drew.
 DRC_CASE_AT_dsc := 92.5 53.0
 DRC_CASE_AT_dsc8 := 92.5 53.0
 
