@@ -23,17 +23,17 @@ dsc8,bench_range_lanes,8
 dsc8,bench_resident_cycles_per_voxel,8
 dsc8,bench_resident_end_ns,46590.5
 dsc8,bench_resident_start_ns,35838.5
-dsc8,cell_area_um2,10983.2
+dsc8,cell_area_um2,11045.6
 dsc8,core_area_um2,30568.6
 dsc8,die_area_um2,32120.4
 dsc8,excepted_endpoints,1608
 dsc8,exceptions,7
-dsc8,hold_slack_ns,0.007094
+dsc8,hold_slack_ns,0.007208
 dsc8,max_delays_ns,1
 dsc8,period_ns,1
-dsc8,power_mw,76.2722
+dsc8,power_mw,76.4593
 dsc8,resident_lane_cycles_per_voxel,64
-dsc8,setup_slack_ns,0.01633
-dsc8,synth_cells,69186
-dsc8,timed_endpoints,70625
-dsc8,wire_length_um,504319
+dsc8,setup_slack_ns,0.024432
+dsc8,synth_cells,69909
+dsc8,timed_endpoints,70706
+dsc8,wire_length_um,510537
