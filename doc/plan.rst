@@ -1956,8 +1956,8 @@ on ``dsc8``. Each run draws a fifth of them, with a weight that favours
 windows holding more signal wires, so the windows over the bank macros and at
 the die corners are drawn seldom or never. We run the check with several
 seeds, and the DRC stand-in (``make drc-standin``) runs the same deck on
-every window that none of the passed seeds drew. For release 1.2.1 the
-windows are split as below, and run record "Release 1.2.1" lists them.
+every window that none of the passed seeds drew. For release 1.3.1 the
+windows are split as below, and run record "Release 1.3.1" lists them.
 
 .. list-table::
    :header-rows: 1
@@ -1966,20 +1966,20 @@ windows are split as below, and run record "Release 1.2.1" lists them.
      - windows
      - seeds run by the drc check
      - windows those seeds checked
-     - windows that no seed of 1 to 39 (``dsc``) or 1 to 40 (``dsc8``) draws
+     - windows that no seed of 1 to 40 draws
      - windows the stand-in checks
    * - ``dsc``
      - 315
-     - 20
-     - 243
-     - 60
-     - 72
+     - 10
+     - 227
+     - 57
+     - 88
    * - ``dsc8``
      - 352
-     - 27
-     - 297
-     - 53
-     - 55
+     - 10
+     - 270
+     - 48
+     - 82
 
 The stand-in cuts each of its windows out of the final GDS. A cut holds
 whole every shape that touches the window enlarged by 1 um, which is more

@@ -323,6 +323,17 @@ its DRC column the detailed router's own count.
      - 0
      - 10,049
      - "Release 1.3"
+   * - route-13
+     - a75dc81
+     - clean build from an empty build folder with the core's hold after reset, whole signoff run (SIGNOFF PASS; own clock check misses skew and fill port spread), release run
+     - +15.9 (func), passes (shift)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 10,146
+     - "Release 1.3.1"
+
 The lane count was chosen before these runs, in run record "Lane count from the first synthesis". The
 two-instance comparison on the placed database is in run record "Two-instance model comparison on the placed database",
 and on the routed database in run record "Two-instance comparison on the routed database". The RTL freeze
@@ -375,6 +386,12 @@ Release 1.3 is route-12's layout for ``dsc`` and dsc8-3's for ``dsc8``,
 built from commit d3a6c93 with a clock gate in front of each SRAM macro.
 Power on the resident workload falls from 83.9 to 64.2 mW on ``dsc`` and
 from 90.7 to 76.3 mW on ``dsc8`` (run record "Release 1.3").
+
+Release 1.3.1 is route-13's layout for ``dsc`` and dsc8-4's for ``dsc8``,
+built from commit a75dc81, where the core takes no command for 64 ``clk``
+cycles after its reset. ``dsc8`` is signed off as a whole; ``dsc`` ends
+``SIGNOFF PASS`` but its own clock check misses skew and the fill port
+spread (run record "Release 1.3.1").
 
 Derivative dsc8
 ---------------
@@ -456,4 +473,14 @@ the table above.
      - 0
      - 10,983
      - "Release 1.3"
+   * - dsc8-4
+     - a75dc81
+     - clean build from an empty build folder with the core's hold after reset, whole signoff run (SIGNOFF PASS), release run
+     - +24.4 (func), passes (shift)
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 11,046
+     - "Release 1.3.1"
 

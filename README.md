@@ -6,7 +6,7 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-12): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
+![Routed dsc (run route-13): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
 
 Release 1.1 is signed off: `make -k signoff` from an empty build folder ended `SIGNOFF PASS` for the full-size `dsc`,
 every own check passes (clock tree, scan flush, reset, Vt mix, pass-through, floorplan and the two-instance
@@ -15,9 +15,13 @@ route-11"). Release 1.2 adds the derivative `dsc8`, at eight range lanes, which 
 record "Release 1.2"). Release 1.2.1 keeps both layouts and completes their DRC over the whole die (run record
 "Release 1.2.1"). Release 1.3 clocks each SRAM macro only in its access cycles, which lowers the power of `dsc` from
 83.9 to 64.2 mW and of `dsc8` from 90.7 to 76.3 mW at the same clock, outline and checks (run record "Release
-1.3"). The RTL was frozen at commit 4374e7f (run
+1.3"). Release 1.3.1 mends a core command that ran after a short `rst_n` (the core now takes no command for 64
+`clk` cycles after its reset) and lays out both levels again: `dsc8` (dsc8-4) is signed off with every own check,
+and `dsc` (route-13) ends `SIGNOFF PASS` but misses the own clock check's skew and fill port spread, so it is not
+signed off as a whole (run record "Release 1.3.1"). The RTL was frozen at commit 4374e7f (run
 record "RTL freeze"); two changes followed, to the tag store clock gate enables (row R18 of the design review) and,
-for release 1.3, a clock gate in front of each SRAM macro (plan, section "Power").
+for release 1.3, a clock gate in front of each SRAM macro (plan, section "Power"), and for release 1.3.1 the core's
+hold after reset (row R19 of the design review).
 
 ## Targets
 
@@ -28,46 +32,46 @@ on an outline of its own (plan, section "Derivative dsc8").
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +13.4 ps worst setup slack; mode shift passes | route-12, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+5.6 ps at FF) | route-12, signoff |
-| cells | about 50,000 (ceiling 100,000) | 62,464 after synthesis | route-12, signoff size |
+| core clock at SS | 1.0 GHz | +15.9 ps worst setup slack; mode shift passes | route-13, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.6 ps at FF) | route-13, signoff |
+| cells | about 50,000 (ceiling 100,000) | 63,121 after synthesis | route-13, signoff size |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.1% at the floorplan | route-12 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-12, signoff drc |
-| SLVT share | at most 28% of cells | 1.94% (1,245 of 64,099 cells) | route-12, own Vt check |
-| clock slew at TT | at most 60 ps | 51.88 ps at worst | route-12, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 279.4 ps and 48.1 ps over every sink (register skew 48.1 ps, SRAM clock pins 243.9 to 258.5 ps) | route-12, own clock check |
-| port register latency, west and east | within 20 ps | 3.7 ps | route-12, own clock check |
-| static IR drop | at most 2% per rail | VDD 1.18%, VSS 1.12% (estimates: the SRAM power is taken from the specification) | route-12, signoff ir |
-| power | at most 71.3 mW (goal of release 1.3) | 64.2 mW on the resident workload (estimate, typical-only SRAM models); 83.9 mW on route-11 | route-12, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 0.80 ps on every boundary path at each corner | route-12 |
+| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.3% at the floorplan | route-13 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-13, signoff drc |
+| SLVT share | at most 28% of cells | 1.88% (1,224 of 65,260 cells) | route-13, own Vt check |
+| clock slew at TT | at most 60 ps | 51.12 ps at worst | route-13, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 330.8 ps and **88.6 ps over every sink: missed** (register skew 73.2 ps, SRAM clock pins 242.2 to 266.0 ps) | route-13, own clock check |
+| port register latency, west and east | within 20 ps | **29.8 ps: missed** | route-13, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.08%, VSS 1.17% (estimates: the SRAM power is taken from the specification) | route-13, signoff ir |
+| power | at most 71.3 mW (goal of release 1.3) | 64.5 mW on the resident workload (estimate, typical-only SRAM models); 64.2 mW on route-12 | route-13, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 2.50 ps on every boundary path at each corner | route-13 |
 
-Route-12 was built from an empty build folder at commit d3a6c93, and its recorded `make -k signoff` found every stage
-current (run record "Release 1.3"). Release 1.1's layout, route-11, was built at commit 4068054 (run record "Clean
-build route-11").
+Route-13 was built from an empty build folder at commit a75dc81, and its recorded `make -k signoff` found every stage
+current (run record "Release 1.3.1"). The two misses are listed in signoff/pending. Release 1.3's layout, route-12,
+was built at commit d3a6c93 and met both, but it has the short-reset fault that release 1.3.1 mends.
 
 ### dsc8
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +16.3 ps worst setup slack; mode shift passes | dsc8-3, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+7.1 ps at FF) | dsc8-3, signoff |
-| cells | at most 114,000 | 69,186 after synthesis | dsc8-3, signoff size |
-| range lanes N | 8 | 8 (`bench_range_lanes`) | dsc8-3, signoff bench |
-| resident rate | at most 8 cycles a voxel (125 Mvoxel/s) | 8 cycles a voxel | dsc8-3, signoff bench |
-| outline | 1.4:1 at 54% starting utilization of its own netlist | 212.058 x 151.470 um, 54.1% at the floorplan | dsc8-3 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | dsc8-3, signoff drc |
-| SLVT share | at most 28% of cells | 1.89% (1,345 of 71,305 cells) | dsc8-3, own Vt check |
-| clock slew at TT | at most 60 ps | 51.15 ps at worst | dsc8-3, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 293.3 ps and 65.4 ps over every sink (register skew 65.4 ps, SRAM clock pins 243.8 to 256.7 ps) | dsc8-3, own clock check |
-| port register latency, west and east | within 20 ps | 6.4 ps | dsc8-3, own clock check |
-| static IR drop | at most 2% per rail | VDD 1.10%, VSS 1.06% (estimates, as for dsc) | dsc8-3, signoff ir |
-| power | at most 77.1 mW (goal of release 1.3) | 76.3 mW on the resident workload (estimate); 90.7 mW on dsc8-1 | dsc8-3, signoff power |
-| Liberty models | SS, TT and FF | the two-instance comparison agrees within 1.21 ps on every boundary path at each corner | dsc8-3 |
+| core clock at SS | 1.0 GHz | +24.4 ps worst setup slack; mode shift passes | dsc8-4, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+7.2 ps at FF) | dsc8-4, signoff |
+| cells | at most 114,000 | 69,909 after synthesis | dsc8-4, signoff size |
+| range lanes N | 8 | 8 (`bench_range_lanes`) | dsc8-4, signoff bench |
+| resident rate | at most 8 cycles a voxel (125 Mvoxel/s) | 8 cycles a voxel | dsc8-4, signoff bench |
+| outline | 1.4:1 at 54% starting utilization of its own netlist | 212.058 x 151.470 um, 54.2% at the floorplan | dsc8-4 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | dsc8-4, signoff drc |
+| SLVT share | at most 28% of cells | 1.77% (1,272 of 72,008 cells) | dsc8-4, own Vt check |
+| clock slew at TT | at most 60 ps | 50.21 ps at worst | dsc8-4, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 293.9 ps and 62.1 ps over every sink (register skew 62.1 ps, SRAM clock pins 245.8 to 259.3 ps) | dsc8-4, own clock check |
+| port register latency, west and east | within 20 ps | 8.8 ps | dsc8-4, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.22%, VSS 1.12% (estimates, as for dsc) | dsc8-4, signoff ir |
+| power | at most 77.1 mW (goal of release 1.3) | 76.5 mW on the resident workload (estimate); 76.3 mW on dsc8-3 | dsc8-4, signoff power |
+| Liberty models | SS, TT and FF | the two-instance comparison agrees within 0.45 ps on every boundary path at each corner | dsc8-4 |
 
-Run dsc8-3 was built from an empty build folder at commit d3a6c93 (run record "Release 1.3"); release 1.2's dsc8-1
-was built from commit ab804a3 and rebuilt exactly by dsc8-2 from a clean checkout.
+Run dsc8-4 was built from an empty build folder at commit a75dc81 (run record "Release 1.3.1"); release 1.3's
+dsc8-3 was built at d3a6c93, and release 1.2's dsc8-1 from commit ab804a3.
 
 ## Layout of the repository
 
@@ -95,10 +99,11 @@ make test
 ```
 
 This runs the model's self-check and the vector check, `signoff run signoff/dsc.toml --only lock,design,bench,mutants,coverage`,
-`signoff run signoff/dsc8.toml --only lock,design,bench` (the bench at eight lanes), synthesis, floorplan and placement of the full design, the placement checks (unconstrained endpoints, constraints that
+`signoff run signoff/dsc8.toml --only lock,design,bench` (the bench at eight lanes), the reset sweep and its bad
+input (`make reset-sweep`, `make reset-sweep-cases`), synthesis, floorplan and placement of the full design, the placement checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), the floorplan and scan target check, and `signoff run --early` on
 the placed database. The function run goes beside the flow at low priority, and the three checks of the placed
-database start together, so `make test` runs up to six jobs. The flow in `make test` is `dsc`'s. CI runs the same command through `.ci/run`, with
+database start together, so `make test` runs up to eight jobs. The flow in `make test` is `dsc`'s. CI runs the same command through `.ci/run`, with
 `SKIP_REPORT_METRICS=1` so that ORFS writes no stage reports, and builds the same databases as `make signoff`. The CI
 service passed it in 15 minutes at commit 3fdfbbc; on a shared machine it took 30 to 32 minutes, down from 42 (run
 record "CI time").
@@ -115,12 +120,13 @@ signoff/dsc8.toml):
 | `make own-checks` | Vt mix, clock insertion, skew and port register latency, pin twins and the three-cycle pass-through on the routed database |
 | `make scan-flush` | shift simulation through the nine scan chains of a database |
 | `make reset-check` | four-state Icarus run of the RTL: no control output unknown after reset |
+| `make reset-sweep` | Verilator run of the RTL with short `rst_n` pulses at every position of a volume start's and a table write's handshake: no command runs after the core's reset, and one that did not run is reported dropped |
 | `make views`, `make two-instance` | hand-off views (GDS, LEF, Liberty at SS, TT and FF, pin order, netlist, SPEF, SDC) and the two-copy model comparison |
 | `make views-commit` | copies the views of the final database into views/ (views/dsc8/ for `dsc8`), for a release |
 | `make bench-dsc8` | `dsc8`'s lock, design and bench checks |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make unit-cells` | cell counts by unit at N = 4, 8 and 16 |
-| `make check-flow-cases`, `make own-checks-cases`, `make scan-flush-cases`, `make reset-check-cases`, `make two-instance-case` | feed each own check its bad inputs from tests/cases/, and fail unless each is caught |
+| `make check-flow-cases`, `make own-checks-cases`, `make scan-flush-cases`, `make reset-check-cases`, `make reset-sweep-cases`, `make two-instance-case` | feed each own check its bad inputs from tests/cases/, and fail unless each is caught |
 
 ## Hand-off views
 
@@ -194,19 +200,51 @@ Closed:
   and what that costs.
 - Release 1.3 (power): both levels end `SIGNOFF PASS` in their recorded and release runs with power at 64.2 mW on
   `dsc` and 76.3 mW on `dsc8`, under the goals of 71.3 and 77.1 mW, and every own check passing.
-- CI time: the CI service passed `.ci/run` in 534 s at the last landing, within the aim of 20 minutes.
+- Release 1.3.1 (`dsc8`): dsc8-4, with the core's hold after reset, ends `SIGNOFF PASS` in its recorded and release
+  runs with every own check passing.
+- CI time: the CI service passed `.ci/run` in 623 s at the last landing, within the aim of 20 minutes.
 
 Open:
-- signoff's drc check never draws some windows over the bank macros and at the die corners: 60 of `dsc`'s 315
-  over seeds 1 to 39, and 53 of `dsc8`'s 352 over seeds 1 to 40. This is the `tool:` row `drc_windows` in
-  signoff/pending. The DRC stand-in (`make drc-standin`, part of `make signoff`) runs the platform's deck on every
-  window that no passed seed drew, and it passes on both levels (run record "Release 1.2.1").
-- `dsc8` meets its power goal of 77.1 mW by only 0.8 mW. The leaf gates on idle registers of the plan's recovery
+- Issue of release 1.3.1 on `dsc`: route-13 ends `SIGNOFF PASS` in its recorded run, but the own clock check misses
+  skew over every sink (88.6 ps against 80) and the west and east fill port register spread (29.8 ps against 20).
+  The tree met both before routing; the routed clock wires part the sinks. Both are rows of signoff/pending, and
+  `dsc` with the mend is not signed off as a whole.
+- signoff's drc check never draws some windows over the bank macros and at the die corners: 57 of `dsc`'s 315
+  and 48 of `dsc8`'s 352 over seeds 1 to 40 on the layouts of release 1.3.1. This is the `tool:` row `drc_windows`
+  in signoff/pending. The DRC stand-in (`make drc-standin`, part of `make signoff`) runs the platform's deck on every
+  window that no passed seed drew, and it passes on both levels (run record "Release 1.3.1").
+- `dsc8` meets its power goal of 77.1 mW by only 0.6 mW (76.5 mW on dsc8-4). The leaf gates on idle registers of the plan's recovery
   (3.2 mW of clock pin power on `dsc`) were not made.
-- Hold at FF passes by 5.6 ps on `dsc` and 7.1 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
+- Hold at FF passes by 6.6 ps on `dsc` and 7.2 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
   reroute gives back part of its 10 ps margin.
 - `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
   one (integration notes, section on `dsc8`).
+
+## Release 1.3.1
+
+Release 1.3.1 mends a fault of both levels: a volume start or table write met by a three-cycle `rst_n` a few ns after
+its tenth byte ran after the reset, often with STATUS bit 2 low. The core now takes no command until the 66th rising
+edge of `clk` after `rst_n` rises, so the ring sees STATUS bit 1 high after every legal pulse and abandons the
+handshake (design review, row R19; interface, sections Registers and Conflicts and ordering).
+
+- Function: the locked bench's `core_reset` run, with three-cycle pulses 0.5 to 12.5 ns after a volume start's tenth
+  byte, failed on the old RTL ("request ... where every block should be resident") and passes on both levels. The
+  reset sweep (`make reset-sweep`, part of `make test`) passes on 2,512 pulses of 3 to 80 cycles at every position
+  of a volume start's and a table write's handshake, and fails with 160 misses on the ring core without the hold.
+- Layouts: route-13 (`dsc`) and dsc8-4 (`dsc8`), built with `make finish` from an empty build folder at commit a75dc81.
+
+| level | run | recorded whole run | release run | own checks | power | setup, hold |
+| --- | --- | --- | --- | --- | --- | --- |
+| `dsc8` | dsc8-4 | `SIGNOFF PASS dsc8: 29 passed` | `SIGNOFF PASS dsc8: 30 passed` | all pass | 76.5 mW | +24.4 ps, +7.2 ps |
+| `dsc` | route-13 | `SIGNOFF PASS dsc: 29 passed` | `SIGNOFF PASS dsc: 30 passed` | clock tree misses skew (88.6 ps) and fill port spread (29.8 ps) | 64.5 mW | +15.9 ps, +6.6 ps |
+
+- DRC over the whole die as in release 1.3: ten passed seeds of signoff's drc on each level (227 of `dsc`'s 315
+  windows, 270 of `dsc8`'s 352) and the DRC stand-in on the other 88 and 82, with no marker outside the stock
+  classes.
+- `dsc8` is signed off at release 1.3.1. `dsc` is not: its mended layout misses the own clock check, and release 1.3's
+  route-12, which meets it, has the fault. No ECO or metal-change script of an earlier layout is left over.
+- The figures come from the recorded runs at commits d514050 (`dsc8`) and 87fd7f3 (`dsc`), on the layouts built at
+  a75dc81; the views of both are stamped for commit f444929.
 
 ## Release 1.3
 
