@@ -53,6 +53,13 @@ export ECO_CAP_MARGIN = 10
 export ECO_SLEW_LIMIT = 320
 export ECO_CLOCK_SLEW_LIMIT = 60
 export ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_L
+# Each round first brings early clock sinks back on the extracted parasitics (flow/eco_clock_balance.tcl):
+# the fill port edges to within ECO_FILL_SPREAD_GOAL ps of each other, and every other sink to within
+# ECO_CLOCK_SKEW_GOAL ps of the latest, against the own clock check's 20 and 80 ps. Route-13's routed clock
+# wires left 29.8 and 88.6 ps.
+export ECO_CLOCK_BALANCE = 1
+export ECO_FILL_SPREAD_GOAL = 6
+export ECO_CLOCK_SKEW_GOAL = 68
 # The clock slew limit holds at the typical corner, so the ECO stage times that corner too. ECO_ROUND comes
 # from the stage's command line.
 ifneq ($(filter 5_4_eco_%,$(RUN_LOG_NAME_STEM)),)

@@ -244,6 +244,19 @@ if {$round == 1} {
     }
 }
 
+# CLOCK BALANCE
+# Only in the settings' levels (flow/eco_clock_balance.tcl).
+set balance_lines {}
+if {$::env(ECO_CLOCK_BALANCE)} {
+    source [file join $flow_dir eco_clock_balance.tcl]
+    timed_step "balance clock" {
+        set balance_lines [balance_clock $clock_slew_target]
+        foreach line $balance_lines {
+            puts "eco.tcl: clock balance: $line"
+        }
+    }
+}
+
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/$input.spef
@@ -529,6 +542,9 @@ puts $channel $cell_line
 puts $channel "round $round, from $input"
 puts $channel "clock nets over $clock_slew_target ps at typical: [dict size $clock_slew_nets], $clock_copies driver copies, $clock_resized drivers sized up"
 puts $channel "data nets split: $data_buffers buffers for [dict size $data_slew_nets] nets over $data_slew_target ps at slow"
+foreach line $balance_lines {
+    puts $channel "clock balance: $line"
+}
 puts $channel "threshold swaps after the reroute: $swaps for setup, $slew_swaps for slew"
 puts $channel "left over the limits: $clock_slew_left clock nets over $::env(ECO_CLOCK_SLEW_LIMIT) ps at typical,\
     $data_slew_left data nets over $::env(ECO_SLEW_LIMIT) ps at slow"

@@ -53,7 +53,7 @@ PLACE_INPUTS = flow/config.mk flow/port_fences.tcl flow/scan_stitch.tcl flow/pla
 CTS_INPUTS = flow/clock_tree_prepare.tcl flow/clock_gates.tcl flow/clock_tree_finish.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
     flow/stage_report.tcl
 GRT_INPUTS = flow/global_route_finish.tcl flow/stage_report.tcl
-ECO_INPUTS = flow/eco.tcl flow/eco_split.tcl flow/net_names.tcl flow/stage_report.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_split.tcl flow/eco_clock_balance.tcl flow/net_names.tcl flow/stage_report.tcl
 SWAP_INPUTS = flow/hold_swap.tcl flow/eco_split.tcl
 FINISH_INPUTS = flow/final_report_prepare.tcl flow/net_names.tcl flow/final_report_finish.tcl flow/stage_report.tcl
 

@@ -13,3 +13,8 @@ export DIE_AREA = 0 0 212.058 151.470
 export CORE_AREA = 2.16 2.16 209.898 149.310
 # The bank columns and the weight table are placed for eight range lanes (flow/dsc8/macros.tcl).
 export MACRO_PLACEMENT_TCL = $(DSC8_FLOW_DIR)macros.tcl
+
+# ECO
+# No clock balance on the routed database: dsc8-4's routed clock met the own clock check as the clock tree
+# stage left it (skew 62.1 ps, fill port spread 8.8 ps), and its ECO rounds run as they did for that layout.
+export ECO_CLOCK_BALANCE = 0
