@@ -19,7 +19,7 @@ VIEWS_FORWARD := ring_clk_out=ring_clk_in
 # uncommitted changes. A run built before its sources were committed thus takes the new commit, and only
 # its headers are written again. The run name lives in make/ as well, so it is committed with the sources.
 # A derivative level's own files are no input of dsc's views.
-VIEWS_RUN_NAME_dsc := route-13
+VIEWS_RUN_NAME_dsc := route-14
 VIEWS_RUN_NAME_dsc8 := dsc8-4
 VIEWS_RUN_NAME := $(VIEWS_RUN_NAME_$(LEVEL))
 VIEWS_INPUTS := rtl constraints flow scripts make design.json \
