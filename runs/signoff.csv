@@ -4,20 +4,20 @@ dsc,bench_range_lanes,4
 dsc,bench_resident_cycles_per_voxel,16
 dsc,bench_resident_end_ns,70680.5
 dsc,bench_resident_start_ns,49176.5
-dsc,cell_area_um2,10145.5
+dsc,cell_area_um2,10141.8
 dsc,core_area_um2,28915.9
 dsc,die_area_um2,30425.7
 dsc,excepted_endpoints,1608
 dsc,exceptions,7
-dsc,hold_slack_ns,0.006631
+dsc,hold_slack_ns,0.005864
 dsc,max_delays_ns,1
 dsc,period_ns,1
-dsc,power_mw,64.5093
+dsc,power_mw,64.5298
 dsc,resident_lane_cycles_per_voxel,64
-dsc,setup_slack_ns,0.015934
+dsc,setup_slack_ns,0.009927
 dsc,synth_cells,63121
 dsc,timed_endpoints,68337
-dsc,wire_length_um,466624
+dsc,wire_length_um,466557
 dsc8,bench_apex_cycles_per_voxel,21.37
 dsc8,bench_range_lanes,8
 dsc8,bench_resident_cycles_per_voxel,8
