@@ -940,6 +940,36 @@ is about 12 ps slower; one delay buffer fewer makes up for it. The banks therefo
 the registers. The banks' 50 ps input hold is met by the hold buffers of the
 repair after the tree.
 
+The routed wires can part what the tree stage balanced on placement
+estimates. On route-13 the net from the fill tree's centre buffer to the
+east edge buffer went round the east bank column, 88 um of M5 on a net
+whose pins all lie at y = 74 um, and the east fill port registers came
+27 ps after the west ones. The bank clock pins, meant to come 30 ps before
+the latest register, came 65 to 89 ps before it. The own clock check read
+skew over every sink 88.6 ps and the fill port spread 29.8 ps. On ``dsc``
+each round of the ECO stage therefore begins by bringing early sinks back,
+on the clock arrivals of the extracted parasitics (setting
+``ECO_CLOCK_BALANCE`` in the flow's ECO section; ``dsc8`` met the check
+without it and leaves it off):
+
+- when the mean arrivals of the west and east fill port registers differ
+  by more than 6 ps, the earlier edge gets delay cells between its edge
+  buffer and its branch buffers. The net from the centre keeps its pins,
+  so the incremental global route keeps its route, detour and all;
+- every other sink more than 68 ps before the latest gets delay cells on
+  its leaf net, up to 5 ps inside that goal.
+
+Each delay cell is a buffer whose size and Vt are chosen, among those that
+keep its loads within the clock slew target, by the arrival that the timer
+reads with the changed nets on placement estimates (clock wires as M5) and
+every other net as extracted. The step only adds delay, so insertion does
+not grow. It takes the candidate nearest the target even when that
+overshoots; with a need under half the smallest cell's delay it could leave
+a group further off than it found it, which has not happened on a build.
+Route-14, route-13 rerun from the ECO stage with this step, reads skew over
+every sink 63.8 ps and the fill port spread 8.4 ps (run record "Release
+1.3.2").
+
 Up to route-9 the banks were clocked 80 ps ahead of their input registers, so
 that their input hold was met by skew. Route-9's skew over every sink was then
 126.4 ps, from a bank at 173.5 ps to a register at 299.9 ps, while its skew
@@ -1956,8 +1986,9 @@ on ``dsc8``. Each run draws a fifth of them, with a weight that favours
 windows holding more signal wires, so the windows over the bank macros and at
 the die corners are drawn seldom or never. We run the check with several
 seeds, and the DRC stand-in (``make drc-standin``) runs the same deck on
-every window that none of the passed seeds drew. For release 1.3.1 the
-windows are split as below, and run record "Release 1.3.1" lists them.
+every window that none of the passed seeds drew. For release 1.3.2 the
+windows are split as below, and run records "Release 1.3.2" (``dsc``) and
+"Release 1.3.1" (``dsc8``) list them.
 
 .. list-table::
    :header-rows: 1
@@ -1971,9 +2002,9 @@ windows are split as below, and run record "Release 1.3.1" lists them.
    * - ``dsc``
      - 315
      - 10
-     - 227
-     - 57
-     - 88
+     - 228
+     - 58
+     - 87
    * - ``dsc8``
      - 352
      - 10

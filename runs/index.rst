@@ -333,6 +333,16 @@ its DRC column the detailed router's own count.
      - 0
      - 10,146
      - "Release 1.3.1"
+   * - route-14
+     - a75dc81
+     - route-13 rerun from the ECO stage at 3191cb2 with the clock balance on the routed database, whole signoff run (SIGNOFF PASS, every own check passing), release run
+     - +9.9 (func), passes (shift)
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 10,142
+     - "Release 1.3.2"
 
 The lane count was chosen before these runs, in run record "Lane count from the first synthesis". The
 two-instance comparison on the placed database is in run record "Two-instance model comparison on the placed database",
@@ -392,6 +402,11 @@ built from commit a75dc81, where the core takes no command for 64 ``clk``
 cycles after its reset. ``dsc8`` is signed off as a whole; ``dsc`` ends
 ``SIGNOFF PASS`` but its own clock check misses skew and the fill port
 spread (run record "Release 1.3.1").
+
+Release 1.3.2 is route-14's layout for ``dsc``, route-13 rerun from the ECO
+stage at commit 3191cb2, whose first step now delays early clock sinks on
+the extracted parasitics, and dsc8-4's for ``dsc8``. Both are signed off as
+a whole (run record "Release 1.3.2").
 
 Derivative dsc8
 ---------------

@@ -6,7 +6,7 @@ CORDIC and an affine step, caches the sample blocks that a brick needs in eight 
 with a separable 4x4x4 Catmull-Rom kernel. It is hardened as one flat ASAP7 macro, `dsc`, for a 1.0 GHz core clock
 at SS, and four copies abut in a row on a fill bus and a configuration ring that pass through every copy.
 
-![Routed dsc (run route-13): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
+![Routed dsc (run route-14): eight bank macros in four columns and the weight table in the south strip; clock cells in orange](runs/routed.png)
 
 Release 1.1 is signed off: `make -k signoff` from an empty build folder ended `SIGNOFF PASS` for the full-size `dsc`,
 every own check passes (clock tree, scan flush, reset, Vt mix, pass-through, floorplan and the two-instance
@@ -17,8 +17,9 @@ record "Release 1.2"). Release 1.2.1 keeps both layouts and completes their DRC 
 83.9 to 64.2 mW and of `dsc8` from 90.7 to 76.3 mW at the same clock, outline and checks (run record "Release
 1.3"). Release 1.3.1 mends a core command that ran after a short `rst_n` (the core now takes no command for 64
 `clk` cycles after its reset) and lays out both levels again: `dsc8` (dsc8-4) is signed off with every own check,
-and `dsc` (route-13) ends `SIGNOFF PASS` but misses the own clock check's skew and fill port spread, so it is not
-signed off as a whole (run record "Release 1.3.1"). The RTL was frozen at commit 4374e7f (run
+and `dsc` (route-13) ended `SIGNOFF PASS` but missed the own clock check's skew and fill port spread (run record
+"Release 1.3.1"). Release 1.3.2 keeps dsc8-4 and gives `dsc` route-14, rerun from the ECO stage of route-13 with a
+clock balance on the routed database; it is signed off with every own check (run record "Release 1.3.2"). The RTL was frozen at commit 4374e7f (run
 record "RTL freeze"); two changes followed, to the tag store clock gate enables (row R18 of the design review) and,
 for release 1.3, a clock gate in front of each SRAM macro (plan, section "Power"), and for release 1.3.1 the core's
 hold after reset (row R19 of the design review).
@@ -32,24 +33,26 @@ on an outline of its own (plan, section "Derivative dsc8").
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at SS | 1.0 GHz | +15.9 ps worst setup slack; mode shift passes | route-13, signoff |
-| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+6.6 ps at FF) | route-13, signoff |
-| cells | about 50,000 (ceiling 100,000) | 63,121 after synthesis | route-13, signoff size |
+| core clock at SS | 1.0 GHz | +9.9 ps worst setup slack; mode shift passes | route-14, signoff |
+| hold at every corner | no negative slack | passes in both modes at SS, TT and FF (+5.9 ps at FF) | route-14, signoff |
+| cells | about 50,000 (ceiling 100,000) | 63,121 after synthesis | route-14, signoff size |
 | range lanes N | 4 to 16, nearest 50,000 cells | 4 | run record "Lane count from the first synthesis" |
 | resident rate | one voxel every 64/N cycles | 16.0 cycles a voxel at N = 4 | bench run test=workload |
-| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.3% at the floorplan | route-13 |
-| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-13, signoff drc |
-| SLVT share | at most 28% of cells | 1.88% (1,224 of 65,260 cells) | route-13, own Vt check |
-| clock slew at TT | at most 60 ps | 51.12 ps at worst | route-13, signoff clocks |
-| clock insertion and skew | at most 350 ps and 80 ps | 330.8 ps and **88.6 ps over every sink: missed** (register skew 73.2 ps, SRAM clock pins 242.2 to 266.0 ps) | route-13, own clock check |
-| port register latency, west and east | within 20 ps | **29.8 ps: missed** | route-13, own clock check |
-| static IR drop | at most 2% per rail | VDD 1.08%, VSS 1.17% (estimates: the SRAM power is taken from the specification) | route-13, signoff ir |
-| power | at most 71.3 mW (goal of release 1.3) | 64.5 mW on the resident workload (estimate, typical-only SRAM models); 64.2 mW on route-12 | route-13, signoff power |
-| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 2.50 ps on every boundary path at each corner | route-13 |
+| outline | 1.4:1 at 54% starting utilization | 206.388 x 147.420 um, 54.3% at the floorplan | route-14 |
+| routing layers | M1 to M7 signals, M8 and M9 power | routed on M1 to M7, no violation | route-14, signoff drc |
+| SLVT share | at most 28% of cells | 1.90% (1,240 of 65,185 cells) | route-14, own Vt check |
+| clock slew at TT | at most 60 ps | 52.08 ps at worst | route-14, signoff clocks |
+| clock insertion and skew | at most 350 ps and 80 ps | 329.9 ps and 63.8 ps over every sink (register skew 55.3 ps, SRAM clock pins 266.0 to 272.6 ps) | route-14, own clock check |
+| port register latency, west and east | within 20 ps | 8.4 ps | route-14, own clock check |
+| static IR drop | at most 2% per rail | VDD 1.08%, VSS 1.17% (estimates: the SRAM power is taken from the specification) | route-14, signoff ir |
+| power | at most 71.3 mW (goal of release 1.3) | 64.5 mW on the resident workload (estimate, typical-only SRAM models); 64.5 mW on route-13, 64.2 mW on route-12 | route-14, signoff power |
+| Liberty models | SS, TT and FF | built from the routed database, one corner a session; the two-instance comparison agrees within 2.54 ps on every boundary path at each corner | route-14 |
 
-Route-13 was built from an empty build folder at commit a75dc81, and its recorded `make -k signoff` found every stage
-current (run record "Release 1.3.1"). The two misses are listed in signoff/pending. Release 1.3's layout, route-12,
-was built at commit d3a6c93 and met both, but it has the short-reset fault that release 1.3.1 mends.
+Route-14 is route-13, built from an empty build folder at commit a75dc81, rerun from the ECO stage at commit 3191cb2,
+which adds the clock balance on the routed database (plan, section "Clock structure"); its recorded `make -k
+signoff`, at ea1203c with the DRC window and seed lists of 9cb7bbe, found every stage current (run record "Release
+1.3.2"). Route-13 missed the own clock
+check's skew (88.6 ps) and fill port spread (29.8 ps).
 
 ### dsc8
 
@@ -202,23 +205,51 @@ Closed:
   `dsc` and 76.3 mW on `dsc8`, under the goals of 71.3 and 77.1 mW, and every own check passing.
 - Release 1.3.1 (`dsc8`): dsc8-4, with the core's hold after reset, ends `SIGNOFF PASS` in its recorded and release
   runs with every own check passing.
+- Release 1.3.2 (`dsc`): route-14, with the core's hold after reset and the ECO stage's clock balance, ends `SIGNOFF
+  PASS` in its recorded and release runs with every own check passing, the clock tree's skew (63.8 ps) and fill port
+  spread (8.4 ps) among them.
 - CI time: the CI service passed `.ci/run` in 623 s at the last landing, within the aim of 20 minutes.
 
 Open:
-- Issue of release 1.3.1 on `dsc`: route-13 ends `SIGNOFF PASS` in its recorded run, but the own clock check misses
-  skew over every sink (88.6 ps against 80) and the west and east fill port register spread (29.8 ps against 20).
-  The tree met both before routing; the routed clock wires part the sinks. Both are rows of signoff/pending, and
-  `dsc` with the mend is not signed off as a whole.
-- signoff's drc check never draws some windows over the bank macros and at the die corners: 57 of `dsc`'s 315
-  and 48 of `dsc8`'s 352 over seeds 1 to 40 on the layouts of release 1.3.1. This is the `tool:` row `drc_windows`
+- signoff's drc check never draws some windows over the bank macros and at the die corners: 58 of `dsc`'s 315
+  and 48 of `dsc8`'s 352 over seeds 1 to 40 on the layouts of release 1.3.2. This is the `tool:` row `drc_windows`
   in signoff/pending. The DRC stand-in (`make drc-standin`, part of `make signoff`) runs the platform's deck on every
-  window that no passed seed drew, and it passes on both levels (run record "Release 1.3.1").
+  window that no passed seed drew, and it passes on both levels (run record "Release 1.3.2").
 - `dsc8` meets its power goal of 77.1 mW by only 0.6 mW (76.5 mW on dsc8-4). The leaf gates on idle registers of the plan's recovery
   (3.2 mW of clock pin power on `dsc`) were not made.
-- Hold at FF passes by 6.6 ps on `dsc` and 7.2 ps on `dsc8`. The ECO stage times hold on estimated wires, and its
+- Hold at FF passes by 5.9 ps on `dsc` and 7.2 ps on `dsc8`, and setup at SS by 9.9 ps on `dsc`. The ECO stage times hold on estimated wires, and its
   reroute gives back part of its 10 ps margin.
+- The ECO stage's clock balance takes the delay cell nearest its target even where that overshoots, so a group
+  that needs less than half the smallest cell's delay could end further off than it was (plan, section "Clock
+  structure"). No group did on route-14.
 - `dsc` and `dsc8` both name their macro and Liberty cell `dsc`, so an SoC that used both would have to rename
   one (integration notes, section on `dsc8`).
+
+## Release 1.3.2
+
+Release 1.3.2 signs off `dsc` with the mend of release 1.3.1. Route-13's routed clock wires had parted the sinks that
+the clock tree stage balanced: the net from the fill port tree's centre to its east edge went round the east bank
+column, and the bank clock pins came early. Each ECO round on `dsc` now first delays early clock sinks on the
+extracted parasitics (flow/eco_clock_balance.tcl; plan, section "Clock structure"). Route-14 is route-13 rerun from
+the ECO stage with it, at commit 3191cb2.
+
+| figure | route-13 | route-14 | limit |
+| --- | --- | --- | --- |
+| skew over every sink | 88.6 ps | 63.8 ps | 80 ps |
+| west and east fill port registers | 29.8 ps | 8.4 ps | 20 ps |
+| clock insertion | 330.8 ps | 329.9 ps | 350 ps |
+| worst setup slack at SS, hold slack at FF | +15.9 ps, +6.6 ps | +9.9 ps, +5.9 ps | 0 |
+| power on the resident workload | 64.51 mW | 64.53 mW | 71.3 mW |
+
+- The first ECO round put one delay cell behind the west fill port edge buffer and one in front of the clock pins of
+  banks 1 to 7 and the weight table; the second round found nothing to delay. The two rounds added 822 cells, 820 of them buffers.
+- The recorded whole run ended `SIGNOFF PASS dsc: 29 passed` with every own check passing; the release run ended
+  `SIGNOFF PASS dsc: 30 passed; not applicable: frozen, antenna, levels, faults`.
+- DRC over the whole die: ten passed seeds of signoff's drc (228 of the 315 windows) and the DRC stand-in on the
+  other 87, with no marker outside the stock classes.
+- `dsc8` keeps dsc8-4 and its release 1.3.1 runs. Its ECO stage's inputs changed at 3191cb2 only by the step that its settings
+  leave off.
+- The views of `dsc` are stamped for commit 224b85d.
 
 ## Release 1.3.1
 
