@@ -137,12 +137,15 @@ Recorded and release runs
    * - run
      - commit
      - verdict
-   * - recorded (``make -k -j3 signoff SIGNOFF_FLAGS=--record JOBS=7 DRC_JOBS=5``)
+   * - recorded, ``dsc`` (``make -k -j3 signoff SIGNOFF_FLAGS=--record JOBS=7 DRC_JOBS=5``)
      - ea1203c, with the window and seed lists of 9cb7bbe
      - ``SIGNOFF PASS dsc: 29 passed; not applicable: frozen, antenna, levels, faults, record``, every own check passing
-   * - release (``signoff run signoff/dsc.toml -D variant=base -j 6 --release``)
+   * - release, ``dsc`` (``signoff run signoff/dsc.toml -D variant=base -j 6 --release``)
      - 9cb7bbe
      - ``SIGNOFF PASS dsc: 30 passed; not applicable: frozen, antenna, levels, faults``
+   * - release, ``dsc8`` (``signoff run signoff/dsc8.toml -D variant=dsc8 -j 12 --release``), on the views stamped again
+     - d5ac9ff
+     - ``SIGNOFF PASS dsc8: 30 passed; not applicable: frozen, antenna, levels, faults``
 
 Every own check passed in the recorded run: clock tree, Vt mix (SLVT
 1.90%), pass-through, floorplan, scan flush (nine chains), reset check,
@@ -188,6 +191,16 @@ commit 224b85d.
 runs (run record "Release 1.3.1"). Commit 3191cb2 changed the inputs of its
 ECO stage only by the clock balance step, which flow/dsc8/settings.mk
 leaves off, so its ECO rounds run as they did for dsc8-4.
+
+To show this, ``make finish LEVEL=dsc8`` reran the ECO stage, the hold swap
+stage and finish at commit 7bbeee5 (07:07 to 08:02 UTC, 8 threads, beside
+the release run of ``dsc``). The ECO round's report equals dsc8-4's but for
+its step times (one round, no miss), and its SPEF equals dsc8-4's but for
+the date line. ``make views LEVEL=dsc8`` then gave the same GDS and netlist
+(manifest hashes equal), the same SPEF apart from its ``*DATE`` line, which
+follows the views' commit, and every other view equal to the committed one
+but for its header. The views of ``dsc8`` are therefore stamped again, for
+commit 224b85d. Its release run on the restamped views, at d5ac9ff, ended ``SIGNOFF PASS dsc8: 30 passed; not applicable: frozen, antenna, levels, faults``.
 
 Not done
 --------

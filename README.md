@@ -248,8 +248,9 @@ the ECO stage with it, at commit 3191cb2.
 - DRC over the whole die: ten passed seeds of signoff's drc (228 of the 315 windows) and the DRC stand-in on the
   other 87, with no marker outside the stock classes.
 - `dsc8` keeps dsc8-4 and its release 1.3.1 runs. Its ECO stage's inputs changed at 3191cb2 only by the step that its settings
-  leave off.
-- The views of `dsc` are stamped for commit 224b85d.
+  leave off; rerun from that stage at HEAD, it gave the same GDS, netlist and views, the SPEF equal but for its
+  date line, and its views are stamped for 224b85d. Its release run on the restamped views, at d5ac9ff, ended `SIGNOFF PASS dsc8: 30 passed; not applicable: frozen, antenna, levels, faults`.
+- The views of both levels are stamped for commit 224b85d.
 
 ## Release 1.3.1
 
